@@ -1,0 +1,268 @@
+Ecossaise-CEQ block specification
+=================================
+
+Ecossaise-CEQ tracks a fast-varying DTMB channel from the PN420 frame heads and equalizes the 3,780
+carriers of each frame body with decision-directed intercarrier-interference (ICI) cancellation. It
+sits between the synchronizer and the DFT engine on the west and the demapper on the east, and a
+processor programs it over AXI4-Lite from the north. It is one flat block, `ceq`, built on IHP SG13G2
+for 90 MHz at the slow corner. Ports, registers and the ordering rules seen from outside are in
+:doc:`interface`. Integration rules are in :doc:`integration`.
+
+This page is the specification that the reference model (``model/``), the RTL (``rtl/``) and the
+testbench (``tb/``) follow. Every number format below is exact: the model reproduces the RTL bit for bit.
+
+Frame and data flow
+-------------------
+
+A PN420 frame is 420 head samples and 3,780 body samples at 7.56 MS/s. One frame is 555.6 us, which
+is exactly 50,000 cycles of the 90 MHz core clock, so one sample arrives every 11.9 cycles. The
+synchronizer sends only the head samples, the first of each head with ``sync_sof``. The DFT engine
+receives the body samples directly.
+
+For body n, which lies between head n and head n+1:
+
+1. The header correlator stores the 255-sample window of each head and correlates it with the 255-chip
+   m-sequence, giving 255 unthresholded taps per head.
+2. When head n+1 is correlated, the interpolator reads the taps of heads n and n+1, zeroes the weak
+   taps of each, and sends the mean and the half difference to the DFT engine (510 taps).
+3. The DFT engine returns body n, then the mean response and the half-difference response of body n.
+   Bodies go into a receive buffer of each lane. Responses go to the band builder.
+4. The band builder computes the MMSE weight, the channel state and the slope term of every carrier and
+   writes them into the weight RAM of the owning lane.
+5. Each cancellation lane runs four decision-directed passes over its carriers. The fourth pass
+   streams symbols with channel state to the demapper, carrier 0 first.
+
+Settings
+--------
+
+Software writes settings into staging registers and then writes ``APPLY``, which moves all of them into
+the active set in one ``aclk`` cycle. The core copies the active set into one of two settings copies
+when the interpolator starts body n. That copy serves body n from its first tap to its last symbol and
+is then freed. The interpolator starts a body only while a copy is free. A setting therefore takes
+effect on the first body whose interpolation starts after the apply, and a half-written update is never
+used. Two copies are needed because, with a long DFT turnaround, the interpolator starts body n+1 while
+body n is still in its fourth pass.
+
+Header correlator
+-----------------
+
+Head samples are counted from 0 at ``sync_sof``. Samples 82 to 336 form the window ``x[i]``,
+i = 0 to 254, and are written to the header sample RAM at address i as ``{12'b0, I[9:0], Q[9:0]}``.
+
+The chips are ``c[i] = 1 - 2*s[i]`` for i = 0 to 254, where ``s`` is the m-sequence with
+``s[i+8] = s[i+4] xor s[i+3] xor s[i+2] xor s[i]`` (polynomial x^8+x^4+x^3+x^2+1) and
+``s[0..7] = 0,0,0,0,0,0,0,1``. A path at delay tau (samples) gives its peak at tap tau.
+
+Each tap is, for the I and Q components separately::
+
+    acc[tau] = sum over i = 0..254 of x[i] * c[(i - tau) mod 255]      (18-bit signed, exact)
+    h[tau]   = acc[tau] >>> 2                                          (16-bit signed, no saturation)
+
+``>>>`` is an arithmetic shift right, so every division in this page rounds toward minus infinity.
+``|acc|`` is at most 255 * 512, so ``h`` always fits 16 bits.
+
+The correlator runs 32 rounds of 255 reads with 8 accumulators, round r giving taps 8r to 8r+7 (tap 255
+does not exist), and writes tap tau to a response RAM at address tau as ``{I[15:0], Q[15:0]}``. One head
+takes about 8,200 cycles. The three response RAMs rotate, so that the correlator writes one while the
+interpolator reads the other two.
+
+Interpolator
+------------
+
+For body n the interpolator uses the threshold ``T`` of body n's settings copy on both heads. For each
+tap tau of each head, the tap is kept when ``I*I + Q*Q >= T`` (unsigned, 32 bits) and is zero otherwise.
+With the kept taps ``a`` (head n) and ``b`` (head n+1)::
+
+    mean[tau] = (a[tau] + b[tau]) >>> 1        (per component, 17-bit sum, result 16 bits)
+    half[tau] = (b[tau] - a[tau]) >>> 1
+
+It sends 255 words of ``mean`` (``tap_kind`` 0) and then 255 words of ``half`` (``tap_kind`` 1), tau 0
+first, ``tap_last`` on tau = 254 of each. The half difference is sent rather than the difference because a
+full-scale tap that changes sign between heads (-20,000 to +20,000) would overflow 16 bits.
+
+Band builder
+------------
+
+The mean response ``H[k]`` and the half-difference response ``Dh[k]`` arrive as 24-bit signed I and Q,
+carrier k = 0 first. The settings used are ``NOISE_VAR`` (sigma^2, 32-bit unsigned), ``WEIGHT_SHIFT``
+(G, 6-bit) and ``LEVEL`` (L, 15-bit unsigned) of the body's copy.
+
+Weight and channel state, from ``H``::
+
+    P  = Hi*Hi + Hq*Hq                            (47-bit unsigned)
+    D  = P + NOISE_VAR                            (48-bit unsigned)
+    if D == 0: W = 0, b = 0
+    n  = number of leading zeros of D in 48 bits
+    Dn = (D << n) >> 32                           (16 bits, 2^15 <= Dn < 2^16)
+    R  = floor(2^31 / Dn)                         (17 bits, 2^15 < R <= 2^16)
+    Pn = (P << n) >> 32                           (16 bits, Pn <= Dn)
+    b  = min(4095, (Pn * R) >> 19)                (12-bit channel state, 4096 * P / D)
+    s  = 63 - n - G                               (signed)
+    Wi = sat14(( Hi * R) >>> s)   if s >= 0,  else sat14(( Hi * R) << -s)
+    Wq = sat14((-Hq * R) >>> s)   if s >= 0,  else sat14((-Hq * R) << -s)
+
+``sat14`` limits to -8,192 to 8,191 and ``sat12`` to -2,048 to 2,047. ``R`` is the pipelined reciprocal
+(``ceq_recip``). ``W`` approximates ``conj(H) * 2^G / D``.
+
+Slope term, from ``Dh``, per component::
+
+    e  = max(0, G - 13)
+    Si = sat12((Dhi * L) >>> e)
+    Sq = sat12((Dhq * L) >>> e)
+
+``S`` is the change of the received carrier over the body per unit of decision amplitude, in units of
+16 LSB of ``Y``. It is twice the half difference, as the interpolator halved it. The derivation is under
+`Scaling`_.
+
+Weight word (one per carrier, in the weight RAM of the owning lane)::
+
+    [63:50] Wi   [49:36] Wq   [35:24] Si   [23:12] Sq   [11:0] b
+
+The mean response writes bits 63:36 and 11:0, and the half-difference response writes bits 35:12,
+each with the macro's bit mask.
+
+With two lanes, each lane also keeps the slope terms of the other lane's two carriers next to the
+boundary (lane 0 keeps S[1890] and S[1891], lane 1 keeps S[1888] and S[1889]), loaded during band
+building.
+
+Receive word
+------------
+
+One per carrier, in the receive buffer of the owning lane::
+
+    [63:40] Yi   [39:16] Yq   [15:9] zero   [8] valid   [7:4] aI   [3:0] aQ
+
+The body writer stores ``Y`` with ``valid``, ``aI`` and ``aQ`` zero. Each pass writes bits 8:0 back with
+the carrier's new decision and ``valid`` set, using the bit mask.
+
+Decisions
+---------
+
+A decision is a pair of odd integers ``(aI, aQ)``, each stored as 4-bit two's complement. The levels
+are ±1 for 4QAM and 4QAM-NR, ±1 and ±3 for 16QAM, ±1, ±3 and ±5 for 32QAM, and ±1 to ±7 for 64QAM.
+``MODULATION`` values 5 to 7 behave as 4QAM.
+
+The equalized value ``E`` of a carrier is biased by its channel state, so the slicer scales its
+thresholds by ``b`` before the carrier enters the recurrence::
+
+    t1 = (2 * L * b) >>> 12      t2 = (4 * L * b) >>> 12      t3 = (6 * L * b) >>> 12
+
+For each component v of ``E`` (16-bit signed), with m the largest level of the constellation::
+
+    count = number of i in 1..3 with |v| >= t_i, limited to (m - 1) / 2
+    a     = +(2 * count + 1) if v >= 0, else -(2 * count + 1)
+
+``|v|`` is computed in 17 bits. For 32QAM, whose four corners (±5, ±5) are not points, a decision with
+``|aI| = |aQ| = 5`` becomes ``aQ = ±3`` (same sign) if ``|vI| >= |vQ|``, and ``aI = ±3`` otherwise.
+
+Without the bias correction a 64QAM point at 7 with ``|H|^2 = 5 sigma^2`` (b = 0.833) arrives at 5.83 and
+is decided as 5.
+
+Cancellation passes
+-------------------
+
+Each lane runs four passes over its carriers, carrier order. For carrier k in pass p::
+
+    Z[k] = Y[k] - L(k, k-2) - L(k, k-1) - L(k, k+1) - L(k, k+2)
+    E[k] = sat16((W[k] x Z[k]) >>> 16)         per component
+    a[k] = slice(E[k], t1..t3 of carrier k)
+
+where ``x`` is the exact complex product ``(Wi*Zi - Wq*Zq, Wi*Zq + Wq*Zi)`` and ``sat16`` limits to
+-32,768 to 32,767. The leakage from neighbour m = k + d into carrier k is::
+
+    Pi = Si[m]*aI[m] - Sq[m]*aQ[m]             (exact)
+    Pq = Si[m]*aQ[m] + Sq[m]*aI[m]
+    Ti = (C|d| * Pi) >>> 11                    C1 = 4694, C2 = 2347
+    Tq = (C|d| * Pq) >>> 11
+    L(k, m) = ( Tq, -Ti)   for d > 0           (multiplied by -j)
+    L(k, m) = (-Tq,  Ti)   for d < 0           (multiplied by +j)
+
+``S[m]`` is the slope term of the neighbour that leaks, not of carrier k. With one echo at delay 200,
+``S[k+2]`` differs from ``S[k]`` in phase by 2*pi*2*200/3,780 = 0.66 rad, so using ``S[k]`` would leave
+65% of the leakage from k+2.
+
+Which decision of neighbour m is used:
+
+- m = k-2 in the same lane: the decision made in this pass. This is the four-cycle recurrence.
+- m = k-1, k+1 and k+2 in the same lane: the decision of the previous pass.
+- m in the other lane: always the decision of the previous pass.
+- m outside 0 to 3,779, or no decision yet (pass 1 for a previous-pass decision): the term is zero.
+
+The fixed leakage coefficients come from a channel that varies linearly between the centres of heads n
+and n+1, 4,200 samples apart. Over the 3,780-sample body it changes by 0.9 times the head difference,
+and the leakage from m into k = m - d of a linear ramp over N samples is
+``1 / (N (exp(j 2 pi d / N) - 1))``, close to ``-j / (2 pi d)``. So ``C|d| = round(32768 * 0.9 / (2 pi |d|))``
+in Q15, the real part (about 1/(2N)) being dropped.
+
+The fourth pass outputs, for each carrier, ``sym_data = {sat12(E_I), sat12(E_Q)}`` and
+``sym_csi = b``, with ``sym_last`` on carrier 3,779.
+
+Lanes and the recurrence
+------------------------
+
+With two lanes (``N_LANES = 2``), lane 0 owns carriers 0 to 1,889 and lane 1 owns 1,890 to 3,779, each at
+addresses 0 to 1,889. A lane reads its receive buffer in one cycle and writes the decision back in the
+next, so it handles one carrier every two cycles and a pass of 1,890 carriers takes 3,780 cycles.
+Carrier k+2 enters the recurrence four cycles after carrier k, so the decision of k in the current pass
+must reach the leakage estimate of k+2 within four cycles (44 ns). The loop holds the constellation
+scaling, the coefficient multiply, the subtraction, the complex multiply by ``W[k]`` and the slicer. The
+terms of k-1, k+1 and k+2 use previous-pass decisions and are computed ahead, outside the loop.
+
+Passes 1 to 3 run both lanes together, lane 1 starting each pass eight cycles after lane 0, so that lane
+0's last two decisions of a pass cross the channel through two register stages before lane 1's first
+carriers need them. Pass 4 runs lane 0 and then lane 1 so that symbols leave in carrier order at one
+per two cycles.
+
+With one lane (``N_LANES = 1``), the lane owns all 3,780 carriers. Each logical memory is 4,096 words
+built from two 2048x64 macros, and every pass takes 7,560 cycles. The macro count stays at ten.
+
+Scaling
+-------
+
+Let the DFT engine scale bodies so that ``Y = g (H X + ICI + noise)``, with ``H`` in response units and
+the transmitted point ``X = a x0`` for integer level ``a``. Then ``E = W Z >>> 16`` is about
+``b a g x0 2^(G-16)``. Software chooses ``G`` and ``L`` so that ``g x0 2^(G-16) = L``, which puts the
+point of level ``a`` at ``E = b a L``. The thresholds above are then exactly halfway between scaled
+levels. The leakage ``C d S a`` in ``Y`` units needs the slope per level in ``Y`` units,
+``2 Dh g x0 = 2 Dh L 2^(16-G)``, which stored in units of 16 LSB is ``Dh L 2^(13-G)``, the slope term
+above. With ``L = 256`` a 64QAM point at 7 sits at ``E = 1,792`` and ``sym_data`` does not saturate.
+
+Schedule per frame
+------------------
+
+================================================  ================  ===============
+step                                              two lanes         one lane
+================================================  ================  ===============
+band build, 7,560 response words                  7,560             7,560
+passes 1 to 3                                     11,340            22,680
+pass 4 with output                                7,560             7,560
+total, with pipeline latency                      about 26,500      about 37,800
+================================================  ================  ===============
+
+``frame_cycles`` counts from the first mean-response word accepted to the last symbol of that body
+accepted, with every stream at full rate and ``sym_ready`` high. The specification's limit is 50,000.
+
+Clocks and resets
+-----------------
+
+``clk`` (90 MHz) runs every unit but the register file. ``aclk`` (45 MHz) runs the AXI4-Lite slave and the
+register file. Its rising edges coincide with every second rising edge of ``clk``, both clocks are
+defined at time zero and timed together, so every path between them is a timed synchronous path with
+11.111 ns. A signal from ``clk`` to ``aclk`` is a level or is held for at least two ``clk`` cycles.
+
+Each domain resets synchronously. ``rst_n`` and ``aresetn`` each pass, both edges, through two flops
+without asynchronous clear (``ceq_reset_sync``), and the result resets every flop of that domain on a
+clock edge. Clock gates are held open while their domain is in reset. No flop in the design has an
+asynchronous clear, so no flop read in the other domain can change between clock edges, and a settings
+copy taken while ``aresetn`` falls holds either the old set or the reset set, never a mixture.
+
+Test and clock gating
+---------------------
+
+Full scan, eight chains balanced in length, stitched by placement. A chain that passes between ``clk``
+and ``aclk`` flops gets a lockup latch (sg13g2_dllrq_1). The two stages of each reset synchronizer are
+stitched in order inside a chain of their own clock, never at the end of a chain or beside a lockup
+latch. ``test_mode`` makes the reset synchronizers transparent to their reset input and holds the SRAMs
+disabled. Clock gates are ``ceq_clock_gate`` around sg13g2_slgcp_1 with the test enable on ``scan_en``.
+The correlator, the interpolator, the band builder, each lane and the register file's write enables have
+their own gate.
