@@ -1,0 +1,1 @@
+"""Bit-accurate model of the ceq channel tracker and banded equalizer."""
