@@ -83,9 +83,10 @@ the work: body n, then the mean response of body n (kind 1), then its half-diffe
   body is freed and sets ``BODY_DROPPED``. A response with no waiting body, or with no tap block
   outstanding since reset, is discarded with its half-difference block and sets
   ``RESPONSE_DROPPED``.
-- While the weight RAMs still serve the previous body's passes, the first word of a response is taken
-  and ``dft_ready`` stays low until the passes end. No word is lost. A body never waits, because only
-  one body at a time can be paired with a response.
+- While the weight RAMs still serve the previous body's passes, the response is held at its start
+  and ``dft_ready`` stays low until the passes end. Up to four words of the response are taken
+  before ``dft_ready`` falls, because the input is registered and queued. No word is lost. A body
+  never waits, because only one body at a time can be paired with a response.
 - ``dft_last`` before the 3,780th word (``DFT_SHORT``), or a 3,780th word without it (``DFT_LONG``),
   makes the block malformed. It is discarded, and after ``DFT_LONG`` the words up to ``dft_last`` are
   taken and ignored.
@@ -138,7 +139,8 @@ bit  name              set when
 7    RESPONSE_DROPPED  a response block was discarded
 ===  ================  ===========================================================================
 
-A flag that is set and cleared in the same cycle stays set.
+A STATUS write clears only the flags that were set before the ``aclk`` edge at which the write is
+performed. A flag that the core sets on that edge or later stays set, so no event is lost.
 
 AXI4-Lite transfers
 -------------------
@@ -157,7 +159,8 @@ Where requests meet:
 - A write to a staging register during a frame changes nothing in the core until ``APPLY``.
 - ``APPLY`` in the same cycle as the core's settings copy: the copy takes the active set as it was
   before that edge, and the new set serves the next body.
-- A STATUS write of 1 to a flag that the core sets on the same edge leaves the flag set.
+- A STATUS write of 1 to a flag that the core sets on the edge where the write is performed leaves
+  the flag set.
 - The core copies the active set when the interpolator starts a body. A setting takes effect on the
   first body whose interpolation starts after the apply.
 

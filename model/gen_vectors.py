@@ -140,7 +140,7 @@ def symbol_errors(decisions_i, decisions_q, levels):
     return int(np.sum(np.any(decided != sent, axis=1)))
 
 
-def generate(case, report):
+def generate(case, report, n_lanes):
     rng = np.random.default_rng(case.seed)
     frames = len(case.constellations)
     paths = case.paths(rng)
@@ -160,7 +160,7 @@ def generate(case, report):
         if smallest == 0:
             raise RuntimeError(f"{case.name}: a zero tap, so no threshold above 0 keeps every tap")
 
-    vectors = Vectors([frames, frames + 1, 2, case.flags, 0, 0, 0, 0], [], [], [], [], [], [])
+    vectors = Vectors([frames, frames + 1, n_lanes, case.flags, 0, 0, 0, 0], [], [], [], [], [], [])
     if case.flags & CASE_FLAG_ALTERNATIVE:
         vectors.settings_alt = []
         vectors.symbols_alt = []
@@ -195,7 +195,7 @@ def generate(case, report):
         scale = level_gain * TAP_GAIN * math.sqrt(energies[f] / dft_engine.SIZE)
         body_i, body_q, body_peak = dft_engine.body(received.bodies[f], scale)
 
-        result = block.equalize_body(body_i, body_q, mean_response, half_response, settings)
+        result = block.equalize_body(body_i, body_q, mean_response, half_response, settings, n_lanes)
         plain = lanes.equalize_without_cancellation(body_i, body_q, result.band, settings)
         errors_plain = symbol_errors([a for a, _ in plain], [a for _, a in plain], levels[f])
         errors = [symbol_errors(p.ai, p.aq, levels[f]) for p in result.passes]
@@ -211,7 +211,7 @@ def generate(case, report):
             alt_mean, alt_half = block.tap_block(head_taps[f], head_taps[f + 1], RESET.threshold)
             if (alt_mean, alt_half) != (mean, half):
                 raise RuntimeError(f"{case.name}: reset threshold changes the tap block of body {f}")
-            alternative = block.equalize_body(body_i, body_q, mean_response, half_response, RESET)
+            alternative = block.equalize_body(body_i, body_q, mean_response, half_response, RESET, n_lanes)
             vectors.settings_alt += RESET.words()
             vectors.symbols_alt += alternative.symbols
 
@@ -233,25 +233,26 @@ def generate(case, report):
         })
 
     if case.flags & CASE_FLAG_BOUNDARY:
-        check_boundary(case, statistics)
+        check_boundary(case, statistics, n_lanes)
     report(case, amplitude, received, statistics)
     return vectors, statistics
 
 
-def check_boundary(case, statistics):
-    """Fail unless boundary decisions change between passes and one lane gives other symbols."""
+def check_boundary(case, statistics, n_lanes):
+    """Fail unless boundary decisions change between passes and the other lane count gives other symbols."""
+    other_lanes = 3 - n_lanes
     for s in statistics:
         passes = s["result"].passes
         s["boundary_changes"] = sum(
             1 for k in range(1888, 1892) for p in range(1, len(passes))
             if (passes[p].ai[k], passes[p].aq[k]) != (passes[p - 1].ai[k], passes[p - 1].aq[k]))
-        one_lane = lanes.run_passes(s["body_i"], s["body_q"], s["result"].band, s["settings"], n_lanes=1)
-        words = lanes.symbol_words(one_lane[-1], s["result"].band)
+        other = lanes.run_passes(s["body_i"], s["body_q"], s["result"].band, s["settings"], n_lanes=other_lanes)
+        words = lanes.symbol_words(other[-1], s["result"].band)
         s["lane_differences"] = sum(1 for a, b in zip(words, s["result"].symbols) if a != b)
     if not all(s["boundary_changes"] for s in statistics):
         raise RuntimeError(f"{case.name}: a body without decision changes at carriers 1,888 to 1,891")
     if not any(s["lane_differences"] for s in statistics):
-        raise RuntimeError(f"{case.name}: N_LANES 1 gives the same symbols as N_LANES 2")
+        raise RuntimeError(f"{case.name}: N_LANES 1 and 2 give the same symbols")
 
 
 def write_hex(path, words, digits):
@@ -292,7 +293,7 @@ def print_report(case, amplitude, received, statistics):
               f"|E| {s['e_peak']}")
         if "boundary_changes" in s:
             print(f"    decision changes at carriers 1,888 to 1,891 {s['boundary_changes']}, "
-                  f"symbols differing with N_LANES 1 {s['lane_differences']}")
+                  f"symbols differing with the other lane count {s['lane_differences']}")
     change = (total_final - total_plain) / count
     print(f"  SER {total_plain / count:.4f} without cancellation, {total_final / count:.4f} after pass 4, "
           f"change {change:+.4f}")
@@ -310,7 +311,7 @@ from fixed seeds and must not be edited. Change the generator or the model and r
 Each case folder holds plain hex files, one word per line, read with $readmemh. F is the number of
 bodies of the case.
 
-  case.hex          8 words: F, F+1 heads, N_LANES assumed (2), case flags, then four zero words.
+  case.hex          8 words: F, F+1 heads, N_LANES assumed, case flags, then four zero words.
                     Flag bit 0: the carriers 1,888 to 1,891 carry a large slope term.
                     Flag bit 1: settings_alt.hex and symbols_alt.hex are present.
   heads.hex         (F+1)*420 words {sof, I[9:0], Q[9:0]}, sof on sample 0 of each head.
@@ -346,13 +347,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="output folder, normally tests/cases")
     parser.add_argument("--only", nargs="*", help="generate only these cases")
+    parser.add_argument("--lanes", type=int, default=1, choices=(1, 2),
+                        help="N_LANES of the block, 1 as built")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
     for case in cases():
         if arguments.only and case.name not in arguments.only:
             continue
-        vectors, _ = generate(case, print_report)
+        vectors, _ = generate(case, print_report, arguments.lanes)
         write_case(os.path.join(arguments.out, case.name), vectors)
     with open(os.path.join(arguments.out, "README.txt"), "w") as handle:
         handle.write(README)

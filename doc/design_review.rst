@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed twice, on the requirements and the plan alone, by working concrete cases through
+it. Each row gives the failing case as it was found, its severity, the fix that the specification now
+carries, and the test or run that covers it. Bench runs are named as ``signoff`` names them
+(``test=workload`` and so on). Where a row's test has not yet passed, the README lists it as open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Lanes in lockstep. Lane 0 decides carriers 1,888 and 1,889 at the very end of a pass, but lane 1
+       needs both for carrier 1,890 of the next pass at the same moment, after a 1 mm crossing.
+     - high
+     - Lane 1 starts every pass eight cycles after lane 0, the edge decisions cross through two register
+       stages, and a neighbour in the other lane always contributes its previous-pass decision.
+     - Bench: carriers 1,888 to 1,891 are checked and reported by name in every output body of every run,
+       and the ``boundary`` vectors give them a large slope. The bench sees only the fourth pass, whose
+       decisions depend on the boundary terms of all four. Placed timing of the edge-decision paths.
+   * - Slicer on the biased MMSE output. With ``|H|^2 = 5 sigma^2`` (b = 0.833) a 64QAM point at 7
+       arrives at 5.83 and is decided as 5.
+     - medium
+     - The channel state is b = ``|H|^2 / (|H|^2 + sigma^2)`` and the slicer thresholds are scaled by b
+       before the carrier enters the loop.
+     - ``test=lowsnr`` (a faded channel at low SNR, decisions and symbols against the model) and the
+       model's own check of the 5.83 case.
+   * - ``h[n+1] - h[n]`` overflows 16 bits. Taps of -20,000 and +20,000 give 40,000, which wraps and
+       flips the slope's sign.
+     - medium
+     - The interpolator sends the half difference and the band builder doubles the slope scaling.
+     - ``test=signflip``
+   * - Threshold applied by the correlator with the live register. A threshold write between heads n
+       and n+1 keeps an echo in one head and zeroes it in the other, so the difference shows a change
+       that never happened. A multi-register update could also be copied half-written.
+     - medium
+     - Taps are stored unthresholded, the interpolator applies body n's threshold to both heads, and
+       settings go through staging registers and an apply register into a copy taken at the start of
+       interpolation.
+     - ``test=settings`` (threshold, noise variance, level and modulation changed and applied mid-frame,
+       each body checked against its own settings)
+   * - ``aresetn`` alone. Settings flops cleared asynchronously while the core's copy flops sample them
+       form an untimed path, and the same holds from ``rst_n`` for status read by ``aclk`` flops.
+     - high
+     - No flop has an asynchronous clear. Each domain resets synchronously from a reset synchronized on
+       both edges, so every path between the domains is a timed synchronous path.
+     - ``test=axi_reset`` (aresetn falling at the settings copy, the body matching either the old or the
+       reset settings wholly), ``test=core_reset``, and the crossings and timing checks of the sign-off run
+   * - Chains stitched by placement can end on a reset synchronizer's first stage, next to ``scan_out``,
+       which fails the crossings check after layout.
+     - medium
+     - Synchronizer stages are stitched in order inside a chain of their own clock, never at a chain's
+       end or beside a lockup latch.
+     - Scan stitching script, the project's scan chain check (position of every synchronizer stage),
+       sign-off crossings on the routed netlist
+   * - The 256x32 macros at R90 turn their Metal4 supply pins parallel to the Metal5 straps, so four
+       macros never reach the grid. VDD! covers only 38.8 um next to the pin edge.
+     - high
+     - No macro is turned by 90 degrees, and one VDD and one VSS Metal5 strap lie inside the VDD! band of
+       every macro.
+     - Floorplan check in CI (orientation), the flow's unconnected-supply check, sign-off macros and grid
+   * - The outline was sized as the die although utilization is counted over the core, which gives
+       57.6%. With one lane the west strip plus a macro row no longer fits.
+     - medium
+     - The core is sized for 56% inside the margin, the die is 1.25:1, and the floorplan is drawn for the
+       ``N_LANES`` chosen at the first synthesis.
+     - Floorplan check in CI (starting utilization, aspect, fit)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Leakage terms scaled by the slope of carrier k instead of the neighbour's. With one echo at
+       delay 200, ``S[k+2]`` differs from ``S[k]`` by 0.66 rad and 65% of the leakage from k+2 would
+       remain. A model written from the same words would agree with the RTL.
+     - high
+     - Every leakage term uses ``S[m]`` of the leaking neighbour, and each lane keeps the other lane's
+       two edge slope terms.
+     - ``test=longecho`` (an echo near the 82-sample limit of the correlation window with high Doppler,
+       where the generator confirms that the ``S[k]`` variant changes the symbols)
+   * - After a core reset a body can stay paired with the next frame's response. With ``rst_n`` pulsed
+       during body 6, a controller that takes buffers in order equalizes body 6 with response 7 and so on.
+       A static channel hides it.
+     - high
+     - A response pairs with the latest complete body and frees every older one, responses to taps sent
+       before the reset are discarded, and a block cut by the reset is discarded as short.
+     - ``test=core_reset`` on a mobile channel, in which every output body must match its own expected
+       symbols
+   * - Synchronous resets driven by a signal that asserts asynchronously. Settings flops can load a
+       mixture of reset and old values, or go metastable, and the core can copy that mixture.
+     - high
+     - Both edges of each reset pass through two flops without asynchronous clear, the whole domain
+       resets synchronously from the result, and clock gates are held open during reset.
+     - ``test=axi_reset`` and ``test=core_reset``; the crossings check lists each raw reset as reaching
+       only its synchronizer
+   * - The settings copy is overwritten while the previous body is still being equalized. With a DFT
+       turnaround of 30,000 cycles the interpolator starts body n+1 during body n's fourth pass.
+     - medium
+     - Two settings copies, selected by body and carried through band building, passes and output. The
+       interpolator starts a body only while a copy is free.
+     - ``test=settings`` with a turnaround of 30,000 cycles

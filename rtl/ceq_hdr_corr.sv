@@ -1,0 +1,271 @@
+// Header correlator. Samples 82 to 336 of each head, counted from sync_sof, are stored in the header
+// sample RAM. When the window is complete and a response RAM is free, 32 rounds of 255 reads correlate it
+// with the m-sequence in 8 complex accumulators, and each round shifts its 8 taps out into the response RAM.
+// Window samples are not stored while a correlation runs, so a head whose window overlaps one is dropped.
+
+module ceq_hdr_corr (
+    input  logic        clk,
+    input  logic        reset_n,
+    input  logic        test_mode,
+    input  logic        scan_en,
+
+    input  logic        sample_valid,
+    input  logic        sample_sof,
+    input  logic [9:0]  sample_i,
+    input  logic [9:0]  sample_q,
+
+    input  logic        ram_free,
+    input  logic [1:0]  ram_select,
+
+    output logic        tap_write,
+    output logic [1:0]  tap_ram,
+    output logic [7:0]  tap_address,
+    output logic [31:0] tap_value,
+
+    output logic        head_start,
+    output logic        head_done,
+    output logic        head_break,
+    output logic        sof_early,
+    output logic        sof_missing,
+    output logic        head_dropped
+);
+
+    localparam logic [8:0] HEAD_LENGTH = 9'd420;
+    localparam logic [8:0] WINDOW_FIRST = 9'd82;
+    localparam logic [8:0] WINDOW_LAST = 9'd336;
+    localparam logic [8:0] ROUND_STEPS = 9'd263;
+
+    // Sequence bits s[0], s[254] to s[248], bit j for accumulator j
+    localparam logic [7:0] CHIPS_START = 8'b0001_1010;
+
+    // Sample counting
+    logic [8:0] sample_count;
+    logic [8:0] sample_index;
+    logic       sample_taken;
+    logic       head_open;
+    logic       window_sample;
+    logic       window_end;
+    logic       window_intact;
+    logic       busy;
+    logic       start_now;
+    logic       cut_early;
+
+    assign head_open = sample_count != HEAD_LENGTH;
+    assign sample_taken = sample_valid & (sample_sof | head_open);
+    assign sample_index = sample_sof ? 9'd0 : sample_count;
+    assign window_sample = sample_taken & (sample_index >= WINDOW_FIRST) & (sample_index <= WINDOW_LAST);
+    assign window_end = sample_taken & (sample_index == WINDOW_LAST);
+    assign start_now = window_end & window_intact & ~busy & ram_free;
+    assign cut_early = sample_valid & sample_sof & head_open;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            sample_count <= HEAD_LENGTH;
+            window_intact <= 1'b0;
+        end else if (sample_taken) begin
+            sample_count <= sample_index + 9'd1;
+            if (sample_sof)
+                window_intact <= 1'b1;
+            else if (window_sample & busy)
+                window_intact <= 1'b0;
+        end
+    end
+
+    // Head events and error pulses
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            head_start <= 1'b0;
+            head_break <= 1'b0;
+            head_dropped <= 1'b0;
+            sof_early <= 1'b0;
+            sof_missing <= 1'b0;
+        end else begin
+            head_start <= start_now;
+            head_dropped <= window_end & ~start_now;
+            head_break <= (window_end & ~start_now) | (cut_early & (sample_count <= WINDOW_LAST));
+            sof_early <= cut_early;
+            sof_missing <= sample_valid & ~sample_sof & ~head_open;
+        end
+    end
+
+    // Header sample RAM
+    logic        issuing;
+    logic [8:0]  step;
+    logic [4:0]  round;
+    logic [7:0]  read_address;
+    logic        read_now;
+    logic        ram_select_header;
+    logic [7:0]  header_address;
+    logic [31:0] header_read_data;
+
+    assign read_now = issuing & (step < 9'd255);
+    assign ram_select_header = read_now | (window_sample & ~busy);
+    assign header_address = read_now ? read_address : 8'(sample_index - WINDOW_FIRST);
+
+    ceq_sram_256x32 u_hdr_ram (
+        .clk        (clk),
+        .test_mode  (test_mode),
+        .select     (ram_select_header),
+        .write      (~read_now),
+        .address    (header_address),
+        .write_data ({12'b0, sample_i, sample_q}),
+        .write_mask ({32{1'b1}}),
+        .read_data  (header_read_data)
+    );
+
+    // Correlator clock gate
+    logic gated_clk;
+
+    ceq_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (busy | ~reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+    );
+
+    // Read sequencer
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            issuing <= 1'b0;
+        end else if (head_start) begin
+            issuing <= 1'b1;
+        end else if (issuing & (round == 5'd31) & (step == 9'd254)) begin
+            issuing <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (head_start) begin
+            step <= 9'd0;
+            round <= 5'd0;
+            read_address <= 8'd0;
+        end else if (step == ROUND_STEPS - 9'd1) begin
+            step <= 9'd0;
+            round <= round + 5'd1;
+            read_address <= {round + 5'd1, 3'b000};
+        end else begin
+            step <= step + 9'd1;
+            read_address <= (read_address == 8'd254) ? 8'd0 : read_address + 8'd1;
+        end
+    end
+
+    // Read and accumulate stages
+    logic        read_valid;
+    logic        read_first;
+    logic        read_last;
+    logic [4:0]  read_round;
+    logic [19:0] window_value;
+    logic        accumulate_valid;
+    logic        accumulate_first;
+    logic        accumulate_last;
+    logic [4:0]  accumulate_round;
+
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            read_valid <= 1'b0;
+            accumulate_valid <= 1'b0;
+        end else begin
+            read_valid <= read_now;
+            accumulate_valid <= read_valid;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        read_first <= step == 9'd0;
+        read_last <= step == 9'd254;
+        read_round <= round;
+        window_value <= header_read_data[19:0];
+        accumulate_first <= read_first;
+        accumulate_last <= read_last;
+        accumulate_round <= read_round;
+    end
+
+    logic signed [9:0]  value_i;
+    logic signed [9:0]  value_q;
+    logic [7:0]         chips;
+    logic [7:0]         chips_next;
+    logic [7:0]         chips_held;
+    logic signed [17:0] acc_i [8];
+    logic signed [17:0] acc_q [8];
+    logic               writing_out;
+    logic [2:0]         out_index;
+    logic [4:0]         out_round;
+
+    assign value_i = window_value[19:10];
+    assign value_q = window_value[9:0];
+    assign chips = accumulate_first ? CHIPS_START : chips_held;
+    assign chips_next = {chips[6:0], chips[3] ^ chips[4] ^ chips[5] ^ chips[7]};
+
+    always_ff @(posedge gated_clk) begin
+        if (accumulate_valid)
+            chips_held <= chips_next;
+    end
+
+    // Accumulators, which shift toward acc[0] while a round is written out
+    always_ff @(posedge gated_clk) begin
+        for (int j = 0; j < 8; j++) begin
+            if (accumulate_valid) begin
+                if (chips[j]) begin
+                    acc_i[j] <= (accumulate_first ? 18'sd0 : acc_i[j]) - 18'(value_i);
+                    acc_q[j] <= (accumulate_first ? 18'sd0 : acc_q[j]) - 18'(value_q);
+                end else begin
+                    acc_i[j] <= (accumulate_first ? 18'sd0 : acc_i[j]) + 18'(value_i);
+                    acc_q[j] <= (accumulate_first ? 18'sd0 : acc_q[j]) + 18'(value_q);
+                end
+            end else if (writing_out & (j < 7)) begin
+                acc_i[j] <= acc_i[(j + 1) % 8];
+                acc_q[j] <= acc_q[(j + 1) % 8];
+            end
+        end
+    end
+
+    // Tap write-out
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            writing_out <= 1'b0;
+        end else if (accumulate_valid & accumulate_last) begin
+            writing_out <= 1'b1;
+        end else if (out_index == 3'd7) begin
+            writing_out <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (accumulate_valid & accumulate_last) begin
+            out_index <= 3'd0;
+            out_round <= accumulate_round;
+        end else if (writing_out) begin
+            out_index <= out_index + 3'd1;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (head_start)
+            tap_ram <= ram_select;
+        if (writing_out) begin
+            tap_address <= {out_round, out_index};
+            tap_value <= {acc_i[0][17:2], acc_q[0][17:2]};
+        end
+    end
+
+    // Tap 255 does not exist, so the last shift of round 31 writes nothing
+    logic final_shift;
+
+    assign final_shift = writing_out & (out_round == 5'd31) & (out_index == 3'd7);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            busy <= 1'b0;
+            tap_write <= 1'b0;
+            head_done <= 1'b0;
+        end else begin
+            if (start_now)
+                busy <= 1'b1;
+            else if (final_shift)
+                busy <= 1'b0;
+            tap_write <= writing_out & ~final_shift;
+            head_done <= final_shift;
+        end
+    end
+
+endmodule

@@ -1,0 +1,46 @@
+// Two-entry skid buffer, so that a ready input drives only the flops of this buffer
+
+module ceq_skid_buffer #(
+    parameter int WIDTH = 8
+) (
+    input  logic             clk,
+    input  logic             reset_n,
+
+    input  logic             in_valid,
+    output logic             in_ready,
+    input  logic [WIDTH-1:0] in_data,
+
+    output logic             out_valid,
+    input  logic             out_ready,
+    output logic [WIDTH-1:0] out_data
+);
+
+    logic             skid_valid;
+    logic [WIDTH-1:0] skid_data;
+    logic             take;
+
+    assign take = in_valid && in_ready;
+    assign in_ready = !skid_valid;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            out_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (out_ready || !out_valid) begin
+            out_valid <= skid_valid || take;
+            skid_valid <= 1'b0;
+        end else if (take) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (out_ready || !out_valid) begin
+            out_data <= skid_valid ? skid_data : in_data;
+        end
+        if (take && out_valid && !out_ready) begin
+            skid_data <= in_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,38 @@
+// Wrapper for the 256x32 single-port SRAM macro
+
+module ceq_sram_256x32 (
+    input  logic        clk,
+    input  logic        test_mode,
+    input  logic        select,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [31:0] write_data,
+    input  logic [31:0] write_mask,
+    output logic [31:0] read_data
+);
+
+    logic enable;
+
+    assign enable = select & ~test_mode;
+
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (enable & write),
+        .A_REN       (enable & ~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        (write_mask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'b0),
+        .A_BIST_DIN  (32'b0),
+        .A_BIST_BM   (32'b0)
+    );
+
+endmodule

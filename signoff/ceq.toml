@@ -1,0 +1,49 @@
+# ceq sign-off, flat block on IHP SG13G2
+include = "signoff/ceq.limits.toml"
+design = "design.json"
+patience = 4
+
+# clk and aclk come from one source, aclk rising on every second clk edge
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/ceq/lanes2/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ceq/lanes2/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ceq/lanes2/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ceq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ceq_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each raw reset reaches only the first stage of its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so the tester controls reset directly"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "scan lockup latches (sg13g2_dllrq_1) where a chain passes between clk and aclk flops"
