@@ -1,0 +1,77 @@
+# OpenROAD flow settings for ceq_top on IHP SG13G2
+
+CEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CEQ_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ceq_top
+export DESIGN_NICKNAME = ceq
+N_LANES ?= 1
+CEQ_RTL_DIR ?= $(CEQ_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(CEQ_RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = N_LANES $(N_LANES)
+export SDC_FILE = $(CEQ_ROOT)/constraints/ceq_func.sdc
+
+# The flow leaves scan_en free so that shift paths get hold repair
+export CEQ_SCAN_ENABLE_FREE = 1
+
+# Kit views
+CEQ_MACROS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export TECH_LEF = $(CEQ_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(CEQ_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/lef/$(m).lef)
+export GDS_FILES = $(CEQ_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/gds/$(m).gds)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CEQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(CEQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(CEQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+# ABC's area script, which maps for delay, gives faster logic on this kit than the default one.
+# Its buffers are stripped at the floorplan, so cell counts leave them out.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 11111
+
+# Floorplan
+export DIE_AREA = 0 0 2890 2312
+export CORE_AREA = 17.5 17.5 2872.5 2294.5
+export MAKE_TRACKS = $(CEQ_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(CEQ_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(CEQ_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(CEQ_ROOT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(CEQ_ROOT)/flow/macro_keepout.tcl
+export TAPCELL_TCL = $(CEQ_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(CEQ_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CEQ_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(CEQ_ROOT)/flow/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(CEQ_ROOT)/flow/place_checks.tcl
+export PLACE_PINS_ARGS = -min_distance 2
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export CEQ_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(CEQ_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

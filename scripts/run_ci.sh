@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Landing checks, each a make target; prints one summary line
+set -u
+cd "$(dirname "$0")/.."
+
+steps=(model_check model_check_bad ci_function ci_flow ci_early check_floorplan_bad)
+passed=0
+failed=0
+missed=()
+
+for step in "${steps[@]}"; do
+    echo "=== $step"
+    start=$(date +%s)
+    if make --no-print-directory "$step"; then
+        passed=$((passed + 1))
+        echo "=== $step passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        missed+=("$step")
+        echo "=== $step FAILED in $(( $(date +%s) - start )) s"
+    fi
+done
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${missed[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
