@@ -51,22 +51,24 @@ event                                  cycle
 =====================================  ==========================
 body n complete in the engine          0
 head n+1 window complete (sample 336)  about 4,000
-correlation done, settings copy taken  about 12,200
-tap block sent (510 taps)              about 12,700
+correlation done, settings copy taken  about 12,420
+tap block sent (510 taps)              about 14,470
 body n returned                        T to T + 3,780
-responses of body n                    12,700 + T to 20,260 + T
-passes 1 to 3 done                     about 31,600 + T
-last symbol of body n                  about 39,200 + T
+responses of body n                    14,470 + T to 22,030 + T
+last symbol of body n                  about 52,380 + T
 =====================================  ==========================
 
-The receive buffers hold body n from T to 39,200 + T, and body n+2 arrives at 100,000 + T, so the two
-buffers never stall the body stream. The weight RAMs serve body n until 39,200 + T, and the responses of
-body n+1 start at 62,700 + T, so they never stall the responses either. The binding limit is the pair of
+The correlator takes 8,419 cycles and the interpolator sends one tap every four cycles. With one lane
+(``N_LANES`` = 1, as built) the band build and four passes take 37,910 cycles from the first mean-response
+word to the last symbol, as measured by the testbench's workload run.
+
+The receive buffers hold body n from T to 52,380 + T, and body n+2 arrives at 100,000 + T, so the two
+buffers never stall the body stream. The weight RAMs serve body n until 52,380 + T, and the responses of
+body n+1 start at 64,470 + T, so they never stall the responses either. The binding limit is the pair of
 settings copies: body n holds its copy until its last symbol, and the interpolator needs a free copy for
-body n+2 at about 112,200. The longest turnaround without a stall is therefore about 73,000 cycles
-(1.46 frames). Beyond it the interpolator waits, and once all three response RAMs are held a head is
-dropped (``HEAD_DROPPED``). These figures come from the schedule in :doc:`plan` and are estimates until
-the testbench's measured ``frame_cycles`` confirms them.
+body n+2 at about 112,420. The longest turnaround without a stall is therefore about 60,000 cycles
+(1.2 frames). Beyond it the interpolator waits, and once all three response RAMs are held a head is
+dropped (``HEAD_DROPPED``).
 
 Responses that the engine returns for taps sent before a core reset are discarded, which assumes that the
 engine's turnaround is shorter than the two frames the block needs to send its first tap block after a

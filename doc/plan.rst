@@ -62,8 +62,8 @@ Each tap is, for the I and Q components separately::
 ``|acc|`` is at most 255 * 512, so ``h`` always fits 16 bits.
 
 The correlator runs 32 rounds of 255 reads with 8 accumulators, round r giving taps 8r to 8r+7 (tap 255
-does not exist), and writes tap tau to a response RAM at address tau as ``{I[15:0], Q[15:0]}``. One head
-takes about 8,200 cycles. The three response RAMs rotate, so that the correlator writes one while the
+does not exist), and writes tap tau to a response RAM at address tau as ``{I[15:0], Q[15:0]}``. After each round the
+eight taps are written out over eight cycles, so one head takes 8,419 cycles. The three response RAMs rotate, so that the correlator writes one while the
 interpolator reads the other two.
 
 Interpolator
@@ -77,7 +77,8 @@ With the kept taps ``a`` (head n) and ``b`` (head n+1)::
     half[tau] = (b[tau] - a[tau]) >>> 1
 
 It sends 255 words of ``mean`` (``tap_kind`` 0) and then 255 words of ``half`` (``tap_kind`` 1), tau 0
-first, ``tap_last`` on tau = 254 of each. The half difference is sent rather than the difference because a
+first, ``tap_last`` on tau = 254 of each. One squarer serves the four tap powers of a tau, so a word
+leaves every four cycles and a block takes about 2,050 cycles, small beside the 50,000-cycle frame. The half difference is sent rather than the difference because a
 full-scale tap that changes sign between heads (-20,000 to +20,000) would overflow 16 bits.
 
 Band builder
@@ -216,6 +217,11 @@ per two cycles.
 With one lane (``N_LANES = 1``), the lane owns all 3,780 carriers. Each logical memory is 4,096 words
 built from two 2048x64 macros, and every pass takes 7,560 cycles. The macro count stays at ten.
 
+The block is built with one lane. At the first synthesis two lanes gave 65,486 cells and one lane
+46,446 (Yosys with Booth multipliers on the kit's slow Liberty), so one lane comes nearer the planned
+31,000 cells and still fits four passes in the frame. The two-lane RTL is kept and reads and
+synthesizes, but the testbench runs the built configuration only.
+
 Scaling
 -------
 
@@ -236,11 +242,13 @@ step                                              two lanes         one lane
 band build, 7,560 response words                  7,560             7,560
 passes 1 to 3                                     11,340            22,680
 pass 4 with output                                7,560             7,560
-total, with pipeline latency                      about 26,500      about 37,800
+total, with pipeline latency                      26,616            37,910
 ================================================  ================  ===============
 
 ``frame_cycles`` counts from the first mean-response word accepted to the last symbol of that body
 accepted, with every stream at full rate and ``sym_ready`` high. The specification's limit is 50,000.
+The one-lane total is measured by the testbench's workload run on the built block. The two-lane total
+comes from a development bench of the lane RTL that is not kept in the project.
 
 Clocks and resets
 -----------------

@@ -7,9 +7,9 @@ patience = 4
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/ceq/lanes2/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ceq/lanes2/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ceq/lanes2/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/ceq/lanes1/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ceq/lanes1/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ceq/lanes1/6_final.gds"
 
 [[mode]]
 name = "func"
