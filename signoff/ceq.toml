@@ -47,3 +47,45 @@ reason = "test_mode bypasses the reset synchronizers so the tester controls rese
 what = "latch"
 names = ["*lockup*"]
 reason = "scan lockup latches (sg13g2_dllrq_1) where a chain passes between clk and aclk flops"
+
+# Scan ports, the project's own budget in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# In scan shift the functional ports keep budgets against the 40 ns shift clocks
+[[timing.port]]
+name = "sync_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "dft_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 8.9]
+output_ns = [0.0, 8.9]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
