@@ -18,9 +18,9 @@ vectors:
 model_check:
 	$(PYTHON) model/check_model.py
 
-# A perturbed model must be refused
+# A perturbed model must be refused by its checks, not by a usage error
 model_check_bad:
-	! $(PYTHON) model/check_model.py --perturb
+	$(PYTHON) model/check_model.py --perturb slicer; test $$? -eq 1
 
 # Checks run on every landing
 ci_function:
@@ -36,4 +36,57 @@ ci:
 
 # Full sign-off from a clean checkout
 signoff: final
-	$(SIGNOFF) run signoff/ceq.toml --record
+	$(SIGNOFF) run signoff/ceq.toml --record; status=$$?; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+# Own checks of what sign-off does not measure
+SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECKS = $(CEQ_ROOT)/build/checks
+OPENROAD = openroad -no_init -no_splash
+
+.PHONY: scan_sim scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad own_checks
+
+scan_sim:
+	bash $(CEQ_ROOT)/scripts/scan_shift_sim.sh $(SCAN_ODB)
+
+scan_sim_bad:
+	mkdir -p $(CHECKS)
+	bash $(CEQ_ROOT)/scripts/scan_shift_sim.sh --cut $(FLOW_RESULTS)/3_place.odb > $(CHECKS)/scan_sim_bad.log; \
+	status=$$?; cat $(CHECKS)/scan_sim_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^SCAN-TRACE FAIL chain 3 broken" $(CHECKS)/scan_sim_bad.log \
+	    || ! grep -q "^SCAN-SIM FAIL" $(CHECKS)/scan_sim_bad.log; then \
+	  echo "expected the cut chain to be refused by trace and simulation, got exit $$status"; exit 1; fi
+
+clock_report:
+	CLOCK_REPORT_ODB=$(CLOCK_ODB) $(OPENROAD) -threads 4 -exit $(CEQ_ROOT)/scripts/clock_report.tcl
+
+clock_report_bad:
+	mkdir -p $(CHECKS)
+	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_REPORT_CORNERS=slow \
+	  $(OPENROAD) -threads 4 -exit $(CEQ_ROOT)/scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log; \
+	status=$$?; cat $(CHECKS)/clock_report_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "the database is from before CTS" $(CHECKS)/clock_report_bad.log; then \
+	  echo "expected the placed database to be refused, got exit $$status"; exit 1; fi
+
+hold_area:
+	HOLD_AREA_ODB=$(HOLD_ODB) $(OPENROAD) -threads 1 -exit $(CEQ_ROOT)/scripts/hold_area.tcl
+
+hold_area_bad:
+	mkdir -p $(CHECKS)
+	HOLD_AREA_ODB=$(HOLD_ODB) HOLD_AREA_LIMIT=0 \
+	  $(OPENROAD) -threads 1 -exit $(CEQ_ROOT)/scripts/hold_area.tcl > $(CHECKS)/hold_area_bad.log; \
+	status=$$?; cat $(CHECKS)/hold_area_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^HOLD-AREA FAIL .* limit 0 %" $(CHECKS)/hold_area_bad.log; then \
+	  echo "expected a limit of zero to be refused, got exit $$status"; exit 1; fi
+
+reset_x:
+	bash $(CEQ_ROOT)/scripts/reset_x_sim.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+# Without a reset the control outputs stay unknown, which must be refused
+reset_x_bad:
+	bash $(CEQ_ROOT)/scripts/reset_x_sim.sh --skip-reset $(FLOW_RESULTS)/1_2_yosys.v; test $$? -eq 1
+
+own_checks: scan_sim clock_report hold_area reset_x check_floorplan

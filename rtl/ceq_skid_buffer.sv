@@ -1,7 +1,8 @@
 // Two-entry skid buffer, so that a ready input drives only the flops of this buffer
 
 module ceq_skid_buffer #(
-    parameter int WIDTH = 8
+    parameter int WIDTH = 8,
+    parameter int CONTROL = 1
 ) (
     input  logic             clk,
     input  logic             reset_n,
@@ -34,9 +35,18 @@ module ceq_skid_buffer #(
         end
     end
 
+    // The top CONTROL bits (last, kind) are reset so that no framing output is unknown after reset
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            out_data[WIDTH-1 -: CONTROL] <= '0;
+        end else if (out_ready || !out_valid) begin
+            out_data[WIDTH-1 -: CONTROL] <= skid_valid ? skid_data[WIDTH-1 -: CONTROL] : in_data[WIDTH-1 -: CONTROL];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (out_ready || !out_valid) begin
-            out_data <= skid_valid ? skid_data : in_data;
+            out_data[WIDTH-CONTROL-1:0] <= skid_valid ? skid_data[WIDTH-CONTROL-1:0] : in_data[WIDTH-CONTROL-1:0];
         end
         if (take && out_valid && !out_ready) begin
             skid_data <= in_data;

@@ -198,7 +198,7 @@ module ceq_top #(
 
     // Tap output
 
-    ceq_skid_buffer #(.WIDTH(34)) u_tap_skid (
+    ceq_skid_buffer #(.WIDTH(34), .CONTROL(2)) u_tap_skid (
         .clk       (clk),
         .reset_n   (reset_n),
         .in_valid  (interp_tap_valid),
@@ -469,7 +469,7 @@ module ceq_top #(
         .out_word     (out_word)
     );
 
-    ceq_skid_buffer #(.WIDTH(37)) u_symbol_skid (
+    ceq_skid_buffer #(.WIDTH(37), .CONTROL(1)) u_symbol_skid (
         .clk       (clk),
         .reset_n   (reset_n),
         .in_valid  (out_valid),
