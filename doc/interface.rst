@@ -64,8 +64,9 @@ sample with ``sync_sof`` is sample 0 of a head.
   ignored and sets ``SOF_MISSING``.
 - ``sync_sof`` before sample 419 of the previous head ends that head and sets ``SOF_EARLY``. If the
   head's window (samples 82 to 336) was complete it is still correlated, otherwise it is dropped.
-- A head whose window completes while the correlator is busy, or while no response RAM is free, is
-  dropped and sets ``HEAD_DROPPED``.
+- A head whose window starts while the correlator still reads the previous window, or completes while
+  no response RAM is free, is dropped and sets ``HEAD_DROPPED``. There is one header sample RAM, so a
+  window cannot be stored while the previous one is being correlated.
 - A dropped head breaks the sequence. The next head is correlated, but the body between it and the
   head before the gap is not interpolated.
 
@@ -93,6 +94,8 @@ the work: body n, then the mean response of body n (kind 1), then its half-diffe
 - Kind 3, a half-difference response without a mean response just before it, or a mean response not
   followed by a half-difference response, sets ``DFT_KIND``. The block, and a mean response left
   without its partner, are discarded.
+- The half-difference response that follows a discarded mean response is discarded with it, without
+  ``DFT_KIND``.
 - A response that is discarded for any reason after it was paired frees its body and its settings
   copy, and a discarded response that was not paired frees the settings copy of its tap block.
 
