@@ -24,7 +24,7 @@ model_check_bad:
 
 # Checks run on every landing
 ci_function:
-	$(SIGNOFF) run signoff/ceq.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ceq.toml --only lock,design,bench,coverage,mutants
 
 ci_flow: place check_floorplan
 
