@@ -50,10 +50,6 @@ set_output_delay {*}$axi_clock -max 8.9 $axi_outputs
 set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
 
 # Resets
-set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_input_delay -clock aclk 0.0 [get_ports aresetn]
-# rst_n and aresetn are asserted asynchronously and reach only the first stage of their synchronizers.
-# A bound of half a core period keeps the wire to that stage short.
-set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n aresetn}]
-# Hold is not checked on these asynchronous inputs.
-set_false_path -hold -from [get_ports {rst_n aresetn}]
+# The tester holds both resets inactive while it shifts. With test_mode high they bypass the synchronizers
+# and reach every flop, so they are held by case analysis here and timed as asynchronous inputs in func.
+set_case_analysis 1 [get_ports {rst_n aresetn}]

@@ -6,10 +6,13 @@ patience = 4
 # clk and aclk come from one source, aclk rising on every second clk edge
 related_clocks = [["clk", "aclk"]]
 
+[vars]
+variant = "lanes1"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ceq/lanes1/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ceq/lanes1/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ceq/lanes1/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/ceq/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ceq/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ceq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
