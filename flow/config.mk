@@ -36,7 +36,11 @@ export TYP_LIB_FILES = $(CEQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
-export SYNTH_HIERARCHICAL = 1
+# Flat with Booth multipliers. Any value of SYNTH_OPERATIONS_ARGS displaces the flow's Kogge-Stone carry map, and
+# Yosys's own map then gives about 5,000 fewer cells, with the recurrence still 1.7 ns inside the period.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -booth -noabc
+export SYNTH_OPERATIONS_ARGS = -booth
 # ABC's area script, which maps for delay, gives faster logic on this kit than the default one.
 # Its buffers are stripped at the floorplan, so cell counts leave them out.
 export ABC_AREA = 1
@@ -44,8 +48,11 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 11111
 
 # Floorplan
-export DIE_AREA = 0 0 2890 2312
-export CORE_AREA = 17.5 17.5 2872.5 2294.5
+# Cells at the floorplan, with scan flops and without ABC buffers, 1,014,934 um2, and the ten macros 3,147,756 um2
+# fill 56% of a 7,433,000 um2 core. A die of 1.25:1 with 17.5 um margins gives a core of 6,362 sites by 644 rows,
+# 3053.76 x 2434.32 um. The lane row of 2393.44 um and the west strip of 416.64 um leave a 243.7 um channel.
+export DIE_AREA = 0 0 3088.76 2469.32
+export CORE_AREA = 17.5 17.5 3071.26 2451.82
 export MAKE_TRACKS = $(CEQ_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(CEQ_ROOT)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(CEQ_ROOT)/flow/scan_replace.tcl
@@ -57,21 +64,27 @@ export PDN_TCL = $(CEQ_ROOT)/flow/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CEQ_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(CEQ_ROOT)/flow/pre_resize.tcl
 export PRE_IO_PLACEMENT_TCL = $(CEQ_ROOT)/flow/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(CEQ_ROOT)/flow/place_checks.tcl
 export PLACE_PINS_ARGS = -min_distance 2
+# Sign-off's extraction read up to 45% more load than the flow on the long nets out of the read registers.
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 30
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export CEQ_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(CEQ_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(CEQ_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(CEQ_ROOT)/flow/sram_antennas.tcl
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -40,12 +40,6 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "each raw reset reaches only the first stage of its two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so the tester controls reset directly"
-
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
@@ -87,6 +81,11 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 8.9]
 output_ns = [0.0, 8.9]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are word-addressed and the protection bits are ignored, as the interface specification states"
 
 [[allow]]
 what = "constant_output"
