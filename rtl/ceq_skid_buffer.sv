@@ -35,17 +35,22 @@ module ceq_skid_buffer #(
         end
     end
 
-    // The top CONTROL bits (last, kind) are reset so that no framing output is unknown after reset
+    logic load;
+
+    assign load = (out_ready || !out_valid) && (skid_valid || take);
+
+    // The output word loads only when a word moves in, and its top CONTROL bits (last, kind) are
+    // reset, so that no framing output is unknown after reset while the datapath behind it still is
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             out_data[WIDTH-1 -: CONTROL] <= '0;
-        end else if (out_ready || !out_valid) begin
+        end else if (load) begin
             out_data[WIDTH-1 -: CONTROL] <= skid_valid ? skid_data[WIDTH-1 -: CONTROL] : in_data[WIDTH-1 -: CONTROL];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (out_ready || !out_valid) begin
+        if (load) begin
             out_data[WIDTH-CONTROL-1:0] <= skid_valid ? skid_data[WIDTH-CONTROL-1:0] : in_data[WIDTH-CONTROL-1:0];
         end
         if (take && out_valid && !out_ready) begin
