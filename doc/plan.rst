@@ -274,3 +274,60 @@ latch. ``test_mode`` makes the reset synchronizers transparent to their reset in
 disabled. Clock gates are ``ceq_clock_gate`` around sg13g2_slgcp_1 with the test enable on ``scan_en``.
 The correlator, the interpolator, the band builder, each lane and the register file's write enables have
 their own gate.
+
+Floorplan
+---------
+
+The outline was sized at the first synthesis of the one-lane block and is fixed with the RTL. Cells at
+the floorplan, with scan flops, cover 1,014,934 um2 and the ten macros 3,147,756 um2. At the planned 56%
+they need a core of 7.43 mm2, and a die 1.25 times as wide as tall with a 17.5 um core margin gives:
+
+==========================  ==================================
+item                        size
+==========================  ==================================
+die                         3088.76 x 2469.32 um (7.63 mm2)
+core                        3053.76 x 2434.32 um
+utilization at floorplan    56.0%
+lane macro row              3 x 784.48 um + 2 x 20 um gaps
+west strip                  416.64 um of 256x32 macros
+channel between the rows    1,181 um tall
+==========================  ==================================
+
+The lane row and the west strip leave a 243.7 um column between them. Bank 0 of the lane's memories
+(receive buffer A, weight RAM, receive buffer B) stands flush with the north edge in R0, so that its pins
+face the channel, and bank 1 flush with the south edge, mirrored. The weight RAM is in the middle of each
+row, so the active receive buffer is never more than one macro away. The four 256x32 macros stand in the
+west strip in two facing pairs, each an R0 macro above a mirrored one, with the correlator and
+interpolator logic between them and the register file above them under the AXI pins. No macro is turned
+by 90 degrees. The read registers of the 2048x64 macros are placed beside their data pins, since the
+read takes 9.0 to 9.3 ns of the 11.1 ns period.
+
+Pins are grouped by interface: the test pins, the DFT engine's data, the clock and reset, the taps and
+the synchronizer from south to north on the west edge, the demapper on the east edge level with the
+channel, and ``aclk``, ``aresetn`` and the AXI pins on the north edge over the west strip.
+
+Power grid
+----------
+
+Metal1 rails follow the rows, TopMetal1 straps run north to south, and the block's supply pins are those
+TopMetal1 straps, for the chip's TopMetal2 grid to meet. Over every macro a Metal5 grid crosses its
+Metal4 supply pins, with one VDD and one VSS strap inside the 38.8 um band next to the pin edge where
+VDD! lies. Nothing is drawn on TopMetal2. The specification allows 3% of static drop per rail, and the
+first routed run measured 0.05% on each rail fed at the block pins.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge. The tree builder clusters the registers by eight, which is also the
+kit's fanout limit, and the clock gates of the correlator, interpolator, band builder, lane and register
+file each drive their own branch. The SRAM clock pins are taken off the tree before it is built and hung
+back on it at points that arrive 0.5 to 1.0 ns before the registers' mean, each through a repeater beside
+the pin. That gives the 9.3 ns read more room, and meets the SRAM input hold times without long delay
+chains. The ``aclk`` tree is small, and delay cells at its root bring its mean latency to within 0.1 ns of
+``clk``'s.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6c93e28. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.

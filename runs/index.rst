@@ -9,6 +9,9 @@ record beside this page gives the reports' own lines.
 run    change                       stage       clk WNS   aclk WNS   TNS      hold      ovfl   DRC         cells   area mm2
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 001    first synthesis, 2 lanes     place       +0.358    +1.95      0        -0.26     --     --          85,393  1.184
+002    run1, one lane, 56%          final       -2.94     +1.83      -4.45    -0.044    0      0           55,946  1.171
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
-Records: :doc:`001_first_synthesis`.
+Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`.
+The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
+the flow's after the clock tree.
