@@ -22,9 +22,10 @@ First review
      - high
      - Lane 1 starts every pass eight cycles after lane 0, the edge decisions cross through two register
        stages, and a neighbour in the other lane always contributes its previous-pass decision.
-     - Bench: carriers 1,888 to 1,891 are checked and reported by name in every output body of every run,
-       and the ``boundary`` vectors give them a large slope. The bench sees only the fourth pass, whose
-       decisions depend on the boundary terms of all four. Placed timing of the edge-decision paths.
+     - The block is built with one lane (``N_LANES = 1``), which has no boundary, so the case cannot
+       arise in it. The two-lane RTL keeps the fix. It is not exercised by the testbench, which cannot
+       override the top's parameter, and this row stays open for a two-lane build. The ``boundary``
+       vectors and the model's check that one and two lanes give different symbols remain.
    * - Slicer on the biased MMSE output. With ``|H|^2 = 5 sigma^2`` (b = 0.833) a 64QAM point at 7
        arrives at 5.83 and is decided as 5.
      - medium
