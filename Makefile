@@ -47,10 +47,14 @@ HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECKS = $(CEQ_ROOT)/build/checks
 OPENROAD = openroad -no_init -no_splash
 
-.PHONY: scan_sim scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad own_checks
+.PHONY: scan_sim scan_sim_placed scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad own_checks
 
 scan_sim:
 	bash $(CEQ_ROOT)/scripts/scan_shift_sim.sh $(SCAN_ODB)
+
+# Chains are stitched after global placement, so CI checks them on the placed database
+scan_sim_placed:
+	bash $(CEQ_ROOT)/scripts/scan_shift_sim.sh $(FLOW_RESULTS)/3_place.odb
 
 scan_sim_bad:
 	mkdir -p $(CHECKS)
