@@ -10,15 +10,14 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq/$(FLOW_VARIANT)
 # The platform bars the scan clock gate, and its list can only be replaced from the command line
 FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-ORFS = $(MAKE) -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CEQ_ROOT)/flow/config.mk \
+ORFS_SETTINGS = DESIGN_CONFIG=$(CEQ_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
-	FLOW_VARIANT=$(FLOW_VARIANT) \
 	N_LANES=$(N_LANES) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS = $(MAKE) -C $(FLOW_HOME) $(ORFS_SETTINGS) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route final flow_clean check_floorplan check_floorplan_bad
+.PHONY: synth floorplan place cts route final flow_clean check_floorplan check_floorplan_bad fix
 
 # Each target starts again from the committed sources
 synth floorplan place cts route: flow_clean
@@ -29,6 +28,24 @@ final: flow_clean
 
 flow_clean:
 	$(ORFS) clean_all
+
+# ECO fix stage
+# It repairs the routed database into the variant FIX_VARIANT, where the flow's own report and stream steps then
+# write 6_final.odb, .v, .spef and .gds. FIX_SPEF names a folder of per-corner SPEF files from a sign-off run;
+# without it the flow's SPEF serves every corner.
+FIX_VARIANT = $(FLOW_VARIANT)_fix
+FIX_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq/$(FIX_VARIANT)
+FIX_SPEF ?=
+FIX_ORFS = $(MAKE) -C $(FLOW_HOME) $(ORFS_SETTINGS) FLOW_VARIANT=$(FIX_VARIANT)
+
+fix:
+	$(FIX_ORFS) clean_all
+	mkdir -p $(FIX_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.sdc $(FIX_RESULTS)/
+	cp $(FLOW_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
+	CEQ_FIX_INPUT=$(FLOW_RESULTS)/6_final.odb CEQ_FIX_SPEF=$(FIX_SPEF) \
+		$(FIX_ORFS) RUN_SCRIPT=$(CEQ_ROOT)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_fix run
+	$(FIX_ORFS) do-6_report do-gds
 
 check_floorplan:
 	python3 $(CEQ_ROOT)/scripts/check_floorplan.py \

@@ -10,8 +10,10 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 001    first synthesis, 2 lanes     place       +0.358    +1.95      0        -0.26     --     --          85,393  1.184
 002    run1, one lane, 56%          final       -2.94     +1.83      -4.45    -0.044    0      0           55,946  1.171
+003    run2, margins and buffers    final       +0.631    --         0        -0.098    0      0           --      --
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
-Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`.
+Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
+:doc:`004_clean_final_and_fix_stage`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.

@@ -1,0 +1,350 @@
+# ECO fix stage on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Views of three corners
+# Clock-pin slew is judged at the typical corner, so it is loaded beside slow and fast.
+set corners {slow fast typ}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(CEQ_FIX_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Parasitics
+# The sign-off extraction of each corner is read where it is given, else the flow's own SPEF serves all three. It
+# is read ahead of the SDC, whose port budgets count from the registers' mean clock arrival.
+if {[env_var_exists_and_non_empty CEQ_FIX_SPEF]} {
+  foreach corner $corners {
+    set view [regsub {^sg13g2_stdcell_} [file rootname [file tail [lindex $::env([string toupper $corner]_LIB_FILES) 0]]] {}]
+    read_spef -corner $corner [file join $::env(CEQ_FIX_SPEF) $view.spef]
+  }
+} else {
+  read_spef [file join [file dirname $::env(CEQ_FIX_INPUT)] 6_final.spef]
+}
+set ::clock_tree_built 1
+read_sdc $::env(CEQ_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Worst slack, misses and their sum for each clock, corner and check
+proc timing_figures {label} {
+  foreach corner $::corners {
+    foreach {check side} {setup max hold min} {
+      foreach clock {clk aclk} {
+        set paths [find_timing_paths -corner $corner -path_delay $side -path_group $clock -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0.0]
+        set total 0.0
+        foreach path $paths {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        set worst [find_timing_paths -corner $corner -path_delay $side -path_group $clock -group_path_count 1]
+        puts [format "FIX %-7s %-4s %-5s %-4s worst %7.3f ns, %4d misses, total %8.3f ns" $label $corner $check $clock \
+          [get_property [lindex $worst 0] slack] [llength $paths] $total]
+      }
+    }
+  }
+  puts [format "FIX %-7s slew misses %d, capacitance misses %d" $label [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  puts [format "FIX %-7s aclk minus clk mean latency at slow %.3f ns" $label [clock_gap]]
+}
+
+proc clock_gap {} {
+  return [expr {[mean_clock_arrival aclk slow] - [mean_clock_arrival clk slow]}]
+}
+
+# Register clock pins above the slew target at the typical corner, SRAMs aside
+proc steep_clock_pins {target} {
+  set scenes [list [sta::find_scene typ]]
+  set found {}
+  foreach pin [lsort [lmap p [all_registers -edge_triggered -clock_pins] {get_full_name $p}]] {
+    if {[[[sta::sta_to_db_inst [[get_pins $pin] instance]] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    foreach edge {rise fall} {
+      if {[$vertex slew_scenes_string $edge $scenes max 0 4] > $target} {
+        lappend found $pin
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+timing_figures before
+
+# Database before the edits
+set old_masters [dict create]
+set old_status [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  dict set old_status [$inst getName] [$inst getPlacementStatus]
+}
+remove_fillers
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set old_nets [$net getName] [net_signature $net]
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# aclk against clk
+# The delay cells that balanced the two roots after the tree may each take another size from the ladder. Each round
+# tries every such swap, keeps the one that brings the mean latencies at slow closest, and stops within the limit.
+set balance_limit 0.08
+set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set balance_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^a?clk_balance_} [$inst getName]] && [[$inst getMaster] getName] in $ladder} {
+    lappend balance_cells [$inst getName]
+  }
+}
+set balance_cells [lsort $balance_cells]
+for {set round 0} {$round < 2} {incr round} {
+  set gap [clock_gap]
+  puts [format "aclk minus clk mean latency at slow %.3f ns" $gap]
+  if {abs($gap) <= $balance_limit} {
+    break
+  }
+  set best ""
+  set best_gap $gap
+  foreach name $balance_cells {
+    set current [[[$block findInst $name] getMaster] getName]
+    foreach cell $ladder {
+      if {$cell eq $current} {
+        continue
+      }
+      replace_cell $name $cell
+      set trial [clock_gap]
+      if {abs($trial) < abs($best_gap)} {
+        set best [list $name $cell]
+        set best_gap $trial
+      }
+    }
+    replace_cell $name $current
+  }
+  if {$best eq ""} {
+    break
+  }
+  replace_cell {*}$best
+  puts [format "Balance cell %s now %s, aclk minus clk %.3f ns" {*}$best $best_gap]
+}
+
+if {abs([clock_gap]) > $balance_limit} {
+  utl::warn FLW 951 [format "aclk and clk mean latencies at slow stay %.3f ns apart" [clock_gap]]
+}
+
+# Clock-pin slew
+# A register clock pin over the target at typical gets a clock buffer of its own beside it, which keeps the long
+# branch of the tree net off the pin.
+set clock_slew_target 0.145
+set clock_buffer_index 0
+foreach pin_name [steep_clock_pins $clock_slew_target] {
+  lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name fix_clock_buffer_$clock_buffer_index -net_name fix_clock_$clock_buffer_index
+  [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
+  incr clock_buffer_index
+}
+puts "Clock buffers beside register clock pins: $clock_buffer_index"
+
+# Slew, capacitance and fanout
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# Setup
+# New nets carry no extracted parasitics until routed, so setup is repaired with a margin.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+
+# Hold
+# Endpoints that repair_timing leaves short of its margin get a delay cell ahead of the endpoint.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set delay_index 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+      lappend short [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set short [lsort -unique $short]
+  if {![llength $short]} {
+    break
+  }
+  foreach pin_name $short {
+    set inst [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name fix_hold_$delay_index -net_name fix_hold_$delay_index
+    incr delay_index
+  }
+}
+puts "Delay cells placed after hold repair: $delay_index"
+
+# Antenna diodes at the SRAM edges
+# A net that the edits split loses the diode beside its SRAM pin or its gate. Each SRAM input net needs one diode
+# and each SRAM output net one for every gate it drives, placed as at global routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set pin_clearance [ord::microns_to_dbu 12.0]
+set diode_index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set diodes 0
+    set gates {}
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getMaster] eq $diode_master} {
+        incr diodes
+      } elseif {[$other getInst] ne $inst && [$other isInputSignal]} {
+        lappend gates $other
+      }
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set places [list [list $x [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $pin_clearance : [$box yMax] + $pin_clearance}]]]
+    } else {
+      set places [lmap gate $gates {[$gate getInst] getLocation}]
+    }
+    foreach place [lrange $places $diodes end] {
+      set diode [odb::dbInst_create $block $diode_master fix_antenna_$diode_index]
+      $diode setLocation {*}$place
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diode_index
+    }
+  }
+}
+puts "SRAM antenna diodes added: $diode_index"
+global_connect
+
+timing_figures edited
+
+# Legal placement of new and resized cells
+# Every other cell is locked, so that detailed placement moves only what the edits made or changed.
+set locked {}
+set free [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] && [$inst isPlaced]
+      && ![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {![$inst isFixed]} {
+    dict set free $name [$inst getLocation]
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus [dict get $old_status [$inst getName]]
+}
+check_placement -verbose
+dict for {name location} $free {
+  set inst [$block findInst $name]
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+  if {$distance > 50} {
+    puts [format "Legalization moved %s (%s) by %.1f um" $name [[$inst getMaster] getName] $distance]
+  }
+}
+
+# Changed nets
+# A net whose pins changed or moved loses its wires, and global routing then routes it again.
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq [net_signature $net]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed_nets
+}
+puts "Nets to route again: $changed_nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_fix_congestion.rpt
+
+# Detailed routing and antennas
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_fix_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/7_fix_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 952 "The fixed design has unrouted nets"
+}
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Edits
+set report [open $::env(REPORTS_DIR)/7_fix_changes.rpt w]
+set added [dict create]
+set resized [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master]} {
+    continue
+  }
+  if {![dict exists $old_masters $name]} {
+    dict incr added $master
+    puts $report "added $name $master"
+  } elseif {[dict get $old_masters $name] ne $master} {
+    dict incr resized "[dict get $old_masters $name] to $master"
+    puts $report "resized $name [dict get $old_masters $name] to $master"
+  }
+}
+set removed 0
+dict for {name master} $old_masters {
+  if {![string match sg13g2_fill_* $master] && [$block findInst $name] eq "NULL"} {
+    incr removed
+    puts $report "removed $name $master"
+  }
+}
+close $report
+dict for {master count} $added {
+  puts "FIX added $count $master"
+}
+dict for {change count} $resized {
+  puts "FIX resized $count $change"
+}
+puts "FIX removed $removed cells, routed $changed_nets nets again"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -57,9 +57,10 @@ slew at the typical corner, the `rtl` check's pairing of registers, the aclk bal
 these are committed but have not yet been run through routing and sign-off. run1 predates the frozen
 RTL's skid-buffer change, so the next routed run must be built from commit 6c93e28 or later.
 
-The landing checks (`make ci`) take about 35 minutes: sign-off's function checks with mutants (about
-6), synthesis to placement (about 17), the early sign-off run on the placed database (about 3) and the
-own checks. That is over the 20 minutes aimed at, within the 180 allowed.
+The landing checks (`make ci`) took 27 minutes in a dry run of `.ci/run` from a fresh clone: sign-off's
+function checks with coverage and mutants (3.3), synthesis to placement with the floorplan check (about
+22), the early sign-off run on the placed database (1) and the model checks. The reset and scan checks
+added after that run take about 3 more. That is over the 20 minutes aimed at, within the 180 allowed.
 
 ## Layout of the repository
 
