@@ -2,7 +2,7 @@ First full sign-off run (run1)
 ==============================
 
 ``signoff run signoff/ceq.toml -D variant=run1 -j 12 --record`` read the first routed database, its GDS
-and its synthesized netlist, at commit 073e13b. The verdict was SIGNOFF FAIL. Both modes, ``func`` and
+and its synthesized netlist, at commit 073e13b. Every check but DRC finished, and the failures below make its verdict SIGNOFF FAIL. Both modes, ``func`` and
 ``shift``, were timed at the slow, typical and fast corners with extracted parasitics.
 
 ========================================================  ==========================================
@@ -66,4 +66,7 @@ reset_x_sim.sh          FAIL: tap_kind, tap_last and sym_last unknown after rese
                         commit 6c93e28 and passing on a fresh synthesis of it
 ======================  ================================================================
 
-DRC, with the extra rules over the 7.6 mm2 die in tiles, had not finished when this record was written.
+DRC runs the kit's main and extra rules over the 7.6 mm2 die in tiles. When this record was written, the
+front-end, back-end and well decks and four of the six extra-rule parts had finished with no marker, and
+two extra-rule parts were still running after 110 minutes. The run's verdict line and its
+runs/signoff.csv were therefore not reached in this session.

@@ -17,7 +17,8 @@ routed run (run1), drawn by `scripts/layout_picture.py` from its GDS.
 
 Figures are from the full sign-off run of the first routed database (run1, commit 073e13b, recorded
 in `runs/003_first_signoff.rst`) unless the row names another run. The block is **not signed off**:
-the run ended SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+every check but DRC finished, its misses make the verdict SIGNOFF FAIL, and each stands in
+`signoff/pending`.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -33,7 +34,7 @@ the run ended SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 | hold buffers | under 10% of standard-cell area | 1.49% (17,456 um2 of 1,171,261 um2, scripts/hold_area.tcl on run1) | met |
 | frame time | 50,000 cycles per frame | frame_cycles 37,910 (testbench workload run) | met |
 | cells | about 31,000 planned, ceiling 62,000 | 55,946 (flow synthesis, without ABC buffers) | within the ceiling, over the plan |
-| DRC, LVS | no marker, no waiver | DRC not finished when this was written; LVS passes (11 of 11) | LVS met, DRC open |
+| DRC, LVS | no marker, no waiver | main and well decks and 4 of 6 extra-rule parts without a marker, 2 parts unfinished; LVS 11 of 11 | LVS met, DRC open |
 
 
 ## Status
