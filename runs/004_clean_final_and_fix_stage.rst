@@ -31,3 +31,16 @@ has yet been judged by ``signoff``.
 
 run2 was built from d0f1187, before the skid-buffer change of the frozen RTL (6c93e28), so the next
 routed run starts from the frozen commit.
+
+Fix stage judged by sign-off
+----------------------------
+
+The second run of the stage finished (variant ``lanes1_fix``, both runs giving the same edits). ``signoff
+run signoff/ceq.toml -D variant=lanes1_fix --only timing,placement,macros,grid,routing,antenna`` then
+gave setup +0.935 ns at slow and hold +0.049 ns at fast, +0.093 at typical and +0.134 at slow, in both
+modes; clock-pin slew 129 ps at typical; placement, macros, grid, routing, antenna, parasitics, corners,
+constrained, exceptions and sdc pass. Electrical still fails on four SRAM input slews at slow: A_DIN[18]
+of two response RAMs (1.51 ns against 0.595), which a buf_1 of the stage's own repair caused, and
+A_ADDR[5] and A_WEN of the third. The clock report now passes the aclk balance (+0.050 ns at slow) and
+still finds three SRAM clocks 1.02 to 1.13 ns early; hold buffers are 1.58%. A second round of the
+stage with this run's parasitics is the next step. The pending rows still describe run1.

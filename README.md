@@ -24,7 +24,7 @@ every check but DRC finished, its misses make the verdict SIGNOFF FAIL, and each
 |---|---|---|---|
 | core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | run1: setup WNS -2.94 ns on 2 endpoints at slow; run2 (`runs/004`, sign-off parasitics, not signed off): +0.631 ns | open |
 | AXI clock | 45 MHz, synchronous at half, 0.6 ns | included in the row above (aclk paths met) | open |
-| hold | 50 ps uncertainty, every corner | run1: WNS -0.044 ns at fast on 11 input paths; run2: -0.098 ns on 48, +0.030 estimated after the fix stage | open |
+| hold | 50 ps uncertainty, every corner | run1: WNS -0.044 ns at fast on 11 input paths; run2: -0.098 ns on 48; after the fix stage +0.049 ns at fast (sign-off timing group, `runs/004`) | open |
 | scan shift | 25 MHz, eight chains, full scan | 8 chains, shift met in the shift mode; chains flushed by the own scan simulation | met (setup), hold open |
 | port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sign-off sdc and constrained checks pass | met |
 | outline | 1.25:1, 56% starting utilization | die 3088.76 x 2469.32 um (1.251:1), 56.0% at the floorplan | met |
