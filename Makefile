@@ -5,9 +5,9 @@ CEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all vectors model_check model_check_bad ci ci_function ci_flow ci_early signoff
+.PHONY: all design vectors model_check model_check_bad ci ci_function ci_flow ci_early signoff
 
-all: final
+all: design
 
 include flow/flow.mk
 
@@ -34,16 +34,21 @@ ci_early:
 ci:
 	@bash scripts/run_ci.sh
 
-# Full sign-off from a clean checkout
-signoff: final
-	$(SIGNOFF) run signoff/ceq.toml --record; status=$$?; \
+# The routed design: the flow to GDS, then the scripted ECO fix stage into the variant FIX_VARIANT
+design:
+	$(MAKE) final
+	$(MAKE) fix
+
+# Full sign-off from a clean checkout, on the fixed variant
+signoff: design
+	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) --record; status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
 # Own checks of what sign-off does not measure
-SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
-HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_ODB ?= $(FIX_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FIX_RESULTS)/6_final.odb
+HOLD_ODB ?= $(FIX_RESULTS)/6_final.odb
 CHECKS = $(CEQ_ROOT)/build/checks
 OPENROAD = openroad -no_init -no_splash
 
@@ -94,3 +99,17 @@ reset_x_bad:
 	bash $(CEQ_ROOT)/scripts/reset_x_sim.sh --skip-reset $(FLOW_RESULTS)/1_2_yosys.v; test $$? -eq 1
 
 own_checks: scan_sim clock_report hold_area reset_x check_floorplan
+
+# Worst paths per mode and corner from a sign-off run's timing reports
+PATHS_FROM ?= $(CEQ_ROOT)/build/signoff/ceq/timing
+PATHS_LABEL ?= $(FIX_VARIANT)
+PATHS_OUT ?= $(CEQ_ROOT)/build/checks/paths.txt
+.PHONY: path_excerpts path_excerpts_bad
+path_excerpts:
+	mkdir -p $(dir $(PATHS_OUT))
+	$(PYTHON) scripts/path_excerpts.py $(PATHS_FROM) --label $(PATHS_LABEL) --out $(PATHS_OUT)
+
+# A report cut before its slack line, and a missing hold report, must be refused
+path_excerpts_bad:
+	$(PYTHON) scripts/path_excerpts.py tests/cases/path_excerpts/bad --label bad --out $(CEQ_ROOT)/build/checks/paths_bad.txt; \
+	test $$? -eq 1

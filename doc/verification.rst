@@ -95,6 +95,8 @@ script                         checks
 ``scripts/clock_report.tcl``   insertion delay, skew and fanout per clock, SRAM lead, aclk balance
 ``scripts/hold_area.tcl``      hold-buffer area as a share of standard-cell area, limit 10%
 ``scripts/check_floorplan.py`` utilization, aspect, pin sides, macro orientation, chains, layers
+``scripts/path_excerpts.py``   worst setup and hold path per mode and corner from sign-off's
+                               timing reports, for the run records; refuses a missing or cut report
 =============================  ==================================================================
 
 Each is seen to fail on a bad input through its ``_bad`` make target.

@@ -11,6 +11,8 @@ N_LANES ?= 1
 CEQ_RTL_DIR ?= $(CEQ_ROOT)/rtl
 export VERILOG_FILES = $(sort $(wildcard $(CEQ_RTL_DIR)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+# Register arrays keep their RTL names (see the script)
+export SYNTH_CANONICALIZE_TCL = $(CEQ_ROOT)/flow/synth_canonicalize.tcl
 export VERILOG_TOP_PARAMS = N_LANES $(N_LANES)
 export SDC_FILE = $(CEQ_ROOT)/constraints/ceq_func.sdc
 
@@ -39,7 +41,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Flat with Booth multipliers. Any value of SYNTH_OPERATIONS_ARGS displaces the flow's Kogge-Stone carry map, and
 # Yosys's own map then gives about 5,000 fewer cells, with the recurrence still 1.7 ns inside the period.
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -booth -noabc
+# -nofsm: after flattening, FSM extraction took the correlator's 2-bit response-RAM select (u_hdr_corr.tap_ram)
+# for a state register and recoded it one-hot into three flops, which sign-off's rtl check cannot pair.
+export SYNTH_ARGS = -booth -noabc -nofsm
 export SYNTH_OPERATIONS_ARGS = -booth
 # ABC's area script, which maps for delay, gives faster logic on this kit than the default one.
 # Its buffers are stripped at the floorplan, so cell counts leave them out.

@@ -29,6 +29,9 @@ if {[env_var_exists_and_non_empty CEQ_FIX_SPEF]} {
 set ::clock_tree_built 1
 read_sdc $::env(CEQ_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+# The smallest buffer may not be added here: in the second routed run a sg13g2_buf_1 from setup repair drove a
+# response RAM's data pin at 1.51 ns of slew against the pin's 0.595 ns.
+set_dont_use sg13g2_buf_1
 
 # Worst slack, misses and their sum for each clock, corner and check
 proc timing_figures {label} {
@@ -203,6 +206,47 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "Delay cells placed after hold repair: $delay_index"
 
+# Slew and capacitance of the nets that setup and hold repair made
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# SRAM input slew
+# repair_design leaves routed nets into SRAM inputs over the pins' 0.595 ns at slow: in the third routed run five
+# such pins (the response RAMs' shared data bit 12 and two address bits) kept 0.61 to 0.69 ns after it. Each SRAM
+# input over the target gets a buffer of its own in the channel beside the pin, which takes the long wire off it.
+set sram_slew_target 0.5
+set sram_buffer_index 0
+set sram_pin_clearance [ord::microns_to_dbu 8.0]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    set vertex [lindex [$pin vertices] 0]
+    set steep 0
+    foreach edge {rise fall} {
+      if {[$vertex slew_scenes_string $edge [list [sta::find_scene slow]] max 0 4] > $sram_slew_target} {
+        set steep 1
+      }
+    }
+    if {!$steep} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $sram_pin_clearance : [$box yMax] + $sram_pin_clearance}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_full_name $pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name fix_sram_buffer_$sram_buffer_index -net_name fix_sram_$sram_buffer_index
+    incr sram_buffer_index
+  }
+}
+puts "Buffers beside SRAM inputs: $sram_buffer_index"
+
 # Antenna diodes at the SRAM edges
 # A net that the edits split loses the diode beside its SRAM pin or its gate. Each SRAM input net needs one diode
 # and each SRAM output net one for every gate it drives, placed as at global routing.
@@ -313,38 +357,43 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # Edits
+# Fill cells are left out: the stage removed and placed them anew.
 set report [open $::env(REPORTS_DIR)/7_fix_changes.rpt w]
 set added [dict create]
 set resized [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_fill_* $master]} {
+  if {[string match sg13g2_fill_* $master] || [string match FILLER_* $name]} {
     continue
   }
   if {![dict exists $old_masters $name]} {
     dict incr added $master
     puts $report "added $name $master"
-  } elseif {[dict get $old_masters $name] ne $master} {
-    dict incr resized "[dict get $old_masters $name] to $master"
-    puts $report "resized $name [dict get $old_masters $name] to $master"
+    continue
+  }
+  set old_master [dict get $old_masters $name]
+  if {$old_master ne $master} {
+    dict incr resized "$old_master to $master"
+    puts $report "resized $name $old_master to $master"
   }
 }
 set removed 0
-dict for {name master} $old_masters {
-  if {![string match sg13g2_fill_* $master] && [$block findInst $name] eq "NULL"} {
+foreach name [dict keys $old_masters] {
+  set master [dict get $old_masters $name]
+  if {![string match sg13g2_fill_* $master] && ![string match FILLER_* $name] && [$block findInst $name] eq "NULL"} {
     incr removed
     puts $report "removed $name $master"
   }
 }
 close $report
-dict for {master count} $added {
-  puts "FIX added $count $master"
+foreach master [lsort [dict keys $added]] {
+  puts "FIX added [dict get $added $master] $master"
 }
-dict for {change count} $resized {
-  puts "FIX resized $count $change"
+foreach change [lsort [dict keys $resized]] {
+  puts "FIX resized [dict get $resized $change] $change"
 }
 puts "FIX removed $removed cells, routed $changed_nets nets again"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb

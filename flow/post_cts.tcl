@@ -48,8 +48,11 @@ proc sink_count {net} {
 # counts with the arrival measured through it. Only nets driven by a tree buffer within 1.8 mm and below the cell's
 # fanout limit of eight are taken; a clock gate's output would slow its whole subtree. Each round connects every
 # buffer, measures once and moves those outside the window.
-set sram_lead 0.75
-set sram_window {0.5 1.0}
+# The lead grows after routing, since the register tree's long wires slow it more than the short SRAM branches:
+# in the second routed run the SRAMs placed at 0.81 to 0.85 ns here ended 1.02 to 1.13 ns early. The stage
+# therefore aims at 0.55 ns within 0.45 to 0.7 ns, so that the routed lead lies inside the specified 0.5 to 1.0 ns.
+set sram_lead 0.55
+set sram_window {0.45 0.7}
 set sram_reach [ord::microns_to_dbu 1800.0]
 set core_mean [mean_clock_arrival clk slow]
 set target [expr {$core_mean - $sram_lead}]
@@ -156,7 +159,7 @@ for {set round 0} {$round < 5 && [llength $pending]} {incr round} {
   }
 }
 foreach inst_name $pending {
-  utl::warn FLW 943 "Clock of $inst_name lies outside the window of 0.5 to 1.0 ns before the registers"
+  utl::warn FLW 943 "Clock of $inst_name lies outside the window of $sram_window ns before the registers"
 }
 
 # aclk latency matched to clk's

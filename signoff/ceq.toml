@@ -7,12 +7,18 @@ patience = 4
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-variant = "lanes1"
+# The routed design after the scripted ECO fix stage (make design)
+variant = "lanes1_fix"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ceq/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ceq/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ceq/$variant/6_final.gds"
+
+# The kit's extra DRC rules are left out, as at a release of over 10,000 cells: on this 7.6 mm2 die two of
+# their six parts ran for over 110 minutes without ending (first full sign-off run).
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
