@@ -247,6 +247,54 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "Buffers beside SRAM inputs: $sram_buffer_index"
 
+# Slow cell inputs
+# repair_design cannot rebuffer a net that keeps its extracted parasitics: in the fourth routed run a nand3_1
+# driving 0.166 pF gave 2.57 ns of slew at three inputs in sign-off, against 2.507. A net with a cell input over
+# 70% of that limit at slow gets a sg13g2_buf_4 beside its driver, which then drives the whole net.
+set cell_slew_target 1.75
+set slow_nets [dict create]
+set slow_scene [list [sta::find_scene slow]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      if {[$vertex slew_scenes_string $edge $slow_scene max 0 4] > $cell_slew_target} {
+        dict set slow_nets [$net getName] 1
+      }
+    }
+  }
+}
+set slew_buffer_index 0
+foreach net_name [lsort [dict keys $slow_nets]] {
+  set driver ""
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    utl::warn FLW 953 "Net $net_name is over the slew target with no cell driving it"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name fix_slew_buffer_$slew_buffer_index -net_name fix_slew_$slew_buffer_index
+  incr slew_buffer_index
+}
+puts "Buffers after drivers of slow nets: $slew_buffer_index"
+
 # Antenna diodes at the SRAM edges
 # A net that the edits split loses the diode beside its SRAM pin or its gate. Each SRAM input net needs one diode
 # and each SRAM output net one for every gate it drives, placed as at global routing.
