@@ -326,6 +326,26 @@ the pin. That gives the 9.3 ns read more room, and meets the SRAM input hold tim
 chains. The ``aclk`` tree is small, and delay cells at its root bring its mean latency to within 0.1 ns of
 ``clk``'s.
 
+Synthesis
+---------
+
+The block is synthesized flat, with Booth multipliers and ABC's area script, whose buffers the floorplan
+removes. Register arrays are mapped word by word before synthesis and FSM recoding is off, so that every
+register of the netlist keeps its RTL name and pairs with the RTL in the sign-off's equivalence of
+registers.
+
+Closure on the routed database
+------------------------------
+
+A scripted fix stage follows routing (``make fix``). It loads the slow, fast and typical views with the
+routed parasitics and, in order: brings the ``aclk`` balance cells to the size that best matches the two
+mean latencies, gives each register clock pin over 145 ps of slew at typical a clock buffer of its own,
+repairs slew, capacitance and fanout, then setup and hold with a margin, repairs slew again, gives each
+SRAM input over 0.5 ns of slew at slow a buffer beside its pin, and puts a buffer after the driver of
+each net with a cell input over 1.75 ns at slow. Only new and resized cells are legalized; the nets
+whose pins changed are routed again, antennas repaired and the fill placed anew. The routed block that
+sign-off judges is this stage's result.
+
 RTL freeze
 ----------
 

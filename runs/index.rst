@@ -11,9 +11,17 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 001    first synthesis, 2 lanes     place       +0.358    +1.95      0        -0.26     --     --          85,393  1.184
 002    run1, one lane, 56%          final       -2.94     +1.83      -4.45    -0.044    0      0           55,946  1.171
 003    run2, margins and buffers    final       +0.631    --         0        -0.098    0      0           --      --
+004    run3, register names kept    final       +1.00     --         0        --        0      0           --      --
+005    run4_fix, frozen RTL         fix         +1.354    +2.346     0        +0.034    0      0           57,464  1.206
+006    run4_fix2, slow-net buffers  fix         +1.351    +2.346     0        +0.034    0      0           57,464  1.206
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
-:doc:`004_clean_final_and_fix_stage`. Run 003 was timed with sign-off's parasitics but not signed off in full.
+:doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
+Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 and 006 are
+sign-off's figures of full runs (clk setup at slow, hold at fast, both modes); their aclk figure is the
+fix stage's own estimate, and cells are those of synthesis without ABC buffers, area the sign-off's
+cell area. Run 006 ended in SIGNOFF PASS. In run 005 the design failed only electrical (three slew misses); its
+other failures were pending rows of run1 under which nothing failed any more.

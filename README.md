@@ -7,61 +7,67 @@ four decision-directed passes of intercarrier-interference cancellation over the
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Layout of the first routed run](runs/run1_layout.png)
+![Layout of run4_fix2](runs/run4_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
-macros in the west strip. The lane logic fills the channel between the rows. The picture is the first
-routed run (run1), drawn by `scripts/layout_picture.py` from its GDS.
+macros in the west strip. The lane logic fills the channel between the rows. The picture is run4_fix2,
+the routed design after the fix stage, drawn by `scripts/layout_picture.py` from its GDS.
 
 ## Targets and results
 
-Figures are from the full sign-off run of the first routed database (run1, commit 073e13b, recorded
-in `runs/003_first_signoff.rst`) unless the row names another run. The block is **not signed off**:
-every check but DRC finished, its misses make the verdict SIGNOFF FAIL, and each stands in
-`signoff/pending`.
+Figures are from the full sign-off run of run4_fix2 (`make final` at commit 77645b3, fix stage at
+commit 8eff7e4, recorded in `runs/005_frozen_rtl_full_signoff.rst` and `runs/signoff.csv`) unless the
+row names another run. That run ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable, the last since it wrote the first `runs/signoff.csv`). The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and the density rules were not checked; both are printed as notes on every run. Two of the project's own clock figures are still open (below and in `signoff/pending`).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | run1: setup WNS -2.94 ns on 2 endpoints at slow; run2 (`runs/004`, sign-off parasitics, not signed off): +0.631 ns | open |
-| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included in the row above (aclk paths met) | open |
-| hold | 50 ps uncertainty, every corner | run1: WNS -0.044 ns at fast on 11 input paths; run2: -0.098 ns on 48; after the fix stage +0.049 ns at fast (sign-off timing group, `runs/004`) | open |
-| scan shift | 25 MHz, eight chains, full scan | 8 chains, shift met in the shift mode; chains flushed by the own scan simulation | met (setup), hold open |
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup WNS +1.351 ns at slow (both modes) | met |
+| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included in the row above | met |
+| hold | 50 ps uncertainty, every corner | hold WNS +0.034 ns at fast, both modes | met |
+| scan shift | 25 MHz, eight chains, full scan | shift mode met; 8 chains of 924 flops with 3 lockup latches, flushed by `scripts/scan_shift_sim.sh` | met |
 | port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sign-off sdc and constrained checks pass | met |
-| outline | 1.25:1, 56% starting utilization | die 3088.76 x 2469.32 um (1.251:1), 56.0% at the floorplan | met |
-| edges | sync and DFT west, demapper east, AXI north | check_floorplan passes | met |
+| outline | 1.25:1, 56% starting utilization | die 3088.76 x 2469.32 um (1.251:1), 56.0% at the floorplan (run1), 57.0% placed (run4) | met |
+| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes on run4 | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off routing check passes with top layer Metal5 and supply TopMetal1 | met |
-| static IR drop | within 3% per rail | 0.05% on VDD and VSS, fed at the TopMetal1 block pins | met |
-| hold buffers | under 10% of standard-cell area | 1.49% (17,456 um2 of 1,171,261 um2, scripts/hold_area.tcl on run1) | met |
+| static IR drop | within 3% per rail | sign-off ir passes (fed at the TopMetal1 block pins) | met |
+| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 8 of 10 SRAMs 0.62 to 0.95 ns; response RAM 1 0.383 and RAM 2 0.209 ns at slow (`scripts/clock_report.tcl`) | open |
+| aclk against clk | mean latencies within 0.1 ns | 0.108 ns at slow, -0.014 ns at fast (`scripts/clock_report.tcl`) | open |
+| hold buffers | under 10% of standard-cell area | 1.40% (16,689 um2 of 1,189,359 um2, `scripts/hold_area.tcl`) | met |
 | frame time | 50,000 cycles per frame | frame_cycles 37,910 (testbench workload run) | met |
-| cells | about 31,000 planned, ceiling 62,000 | 55,946 (flow synthesis, without ABC buffers) | within the ceiling, over the plan |
-| DRC, LVS | no marker, no waiver | main and well decks and 4 of 6 extra-rule parts without a marker, 2 parts unfinished; LVS 11 of 11 | LVS met, DRC open |
+| cells | about 31,000 planned, ceiling 62,000 | 57,464 logic cells after synthesis (118,359 with the ABC buffers that the floorplan removes) | within the ceiling, over the plan |
+| power | (reported) | 37.12 mW on the workload at the typical corner | reported |
+| DRC, LVS | no marker, no waiver | DRC 3 of 3 items (main, back-end and well decks; extra rules not run, density not checked), LVS 11 of 11 | met, extra rules not run |
 
 
 ## Status
 
 RTL freeze is declared at commit 6c93e28. From there on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message. The outline is fixed with it: die 3088.76 x
-2469.32 um (7,627,137 um2), core 3053.76 x 2434.32 um inside a 17.5 um margin, 56.0% utilization at the
-floorplan (cells 1,014,934 um2 with scan flops, macros 3,147,756 um2).
+review or a failing test, written in its commit message; none has been made since. The outline is fixed
+with it: die 3088.76 x 2469.32 um (7,627,137 um2), core 3053.76 x 2434.32 um inside a 17.5 um margin,
+56.0% utilization at the floorplan (cells 1,014,934 um2 with scan flops, macros 3,147,756 um2).
 
-Closed: the specification, model, RTL at full size with `N_LANES = 1` chosen from the cell count, the
-testbench (12 runs, coverage 98.8% of lines and 97.1% of branches, 29 of 30 and 17 of 20 mutants), the
-constraints of both modes, the flow to GDS, and in the full sign-off run of run1: equivalence, gate-level
-simulation, size, power, IR drop, placement, macros, grid, routing, antennas, LVS and the constraint
-checks. The own checks pass on run1 for scan (8 chains of 925 or 926 flops, 2 lockup latches), hold
-buffers (1.49%) and, on a fresh synthesis of the frozen RTL, the four-state reset simulation.
+The routed design passes the project's sign-off: run4_fix2, built by `make final` at commit 77645b3
+and the fix stage at commit 8eff7e4, ended in SIGNOFF PASS (`runs/run4_fix2_signoff.txt`). At those
+commits `make` (target `design`) runs the same steps with 8 threads into the variant `lanes1_fix`;
+run4 and run4_fix2 are the variant names under which they were run.
 
-Open, each listed in `signoff/pending`: setup at the slow corner on the response RAM read enable, input
-hold at the fast corner, slew and capacitance of `test_mode` and the SRAM read nets, one clock pin's
-slew at the typical corner, the `rtl` check's pairing of registers, the aclk balance (0.16 ns against
-0.1) and the SRAM clock lead of four macros (up to 1.24 ns against 1.0). The flow changes for most of
-these are committed but have not yet been run through routing and sign-off. run1 predates the frozen
-RTL's skid-buffer change, so the next routed run must be built from commit 6c93e28 or later.
+The own checks on run4_fix2 (`runs/005_frozen_rtl_full_signoff.rst`): scan chains PASS (8 chains of
+924 flops, 3 lockup latches, traced and flushed), hold buffers PASS (1.40%), four-state reset
+simulation PASS (on run4's synthesized netlist), floorplan check PASS (57.0% placed, 0 misses). The
+clock report FAILS on two figures, each a row in `signoff/pending`: the clocks of response RAM 1 and 2
+arrive 0.383 and 0.209 ns before the registers' mean at slow (0.5 to 1.0 ns specified), and the `aclk`
+mean latency is 0.108 ns behind `clk`'s at slow (limit 0.1 ns). Insertion delay at slow: `clk` 1.890 to
+3.002 ns (mean 2.843), `aclk` 2.916 to 2.987 ns.
 
-The landing checks (`make ci`) took 27 minutes in a dry run of `.ci/run` from a fresh clone: sign-off's
-function checks with coverage and mutants (3.3), synthesis to placement with the floorplan check (about
-22), the early sign-off run on the placed database (1) and the model checks. The reset and scan checks
-added after that run take about 3 more. That is over the 20 minutes aimed at, within the 180 allowed.
+Other limits of what was run: the `rtl` check rests 475 of its 25,453 compare points on 20,000 random
+cycles rather than a proof; the IR drop is fed at every TopMetal1 block pin, not at the chip's bumps;
+the lane-boundary finding of the first review cannot arise with one lane, and the two-lane RTL is not
+tested by the bench.
+
+The landing checks (`make ci`) took 21 minutes in a dry run of `.ci/run` from a fresh clone of commit 1adc390 with an empty HOME
+(`ci: 11 passed, 0 failed`): sign-off's function checks with coverage and mutants (2.5), synthesis to
+placement with the floorplan check (15), the early sign-off run on the placed database (1), the reset
+and scan checks (3) and the model and bad-input checks.
 
 ## Layout of the repository
 
@@ -91,7 +97,8 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 with numpy runs the mode
 | `make ci` | the landing checks that `.ci/run` runs, ending in one `N passed, N failed` line |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make final` | the whole flow to GDS |
-| `make signoff` | the whole flow, then `signoff run signoff/ceq.toml --record` |
+| `make design` (default) | the flow to GDS, then the scripted ECO fix stage into `lanes1_fix` |
+| `make signoff` | `make design`, then `signoff run signoff/ceq.toml --record` and the own checks |
 | `make vectors` | regenerate `tests/cases` from the model |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that a fresh clone builds from
