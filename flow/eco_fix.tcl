@@ -157,6 +157,97 @@ if {abs([clock_gap]) > $balance_limit} {
   utl::warn FLW 951 [format "aclk and clk mean latencies at slow stay %.3f ns apart" [clock_gap]]
 }
 
+# SRAM clock lead
+# Each SRAM clock comes from a buffer beside the driver of a clock tree net (post_cts.tcl). After routing the
+# leads moved by -0.18 to +0.31 ns from the tree stage's estimate (run4), and two response RAMs ended 0.383
+# and 0.209 ns before the registers' mean. A lead under the window moves that buffer's input up the tree, one
+# net at a time, up to four nets, each time beside the cell that the new net drives on the way down, so that
+# the new wire on the tree net stays short. The measured lead nearest 0.75 ns is kept, one inside the window
+# first. A net with eight sinks already, the cells' fanout limit, is not taken.
+proc slow_pin_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+# The buffer that drives a net, if it is a plain buffer
+proc driving_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? $inst : ""}]
+    }
+  }
+  return ""
+}
+
+set sram_window {0.5 1.0}
+set sram_lead_target 0.75
+set moved_clock_buffers {}
+set core_mean [mean_clock_arrival clk slow]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set start [$input getNet]
+  set macro_pin ""
+  foreach repeater_pin [[[$inst findITerm X] getNet] getITerms] {
+    set repeater [$repeater_pin getInst]
+    if {[$repeater_pin isInputSignal] && [string match sram_clock_repeater_* [$repeater getName]]} {
+      foreach sink [[[$repeater findITerm X] getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          set macro_pin [$sink getName]
+        }
+      }
+    }
+  }
+  if {$macro_pin eq ""} {
+    utl::warn FLW 954 "No SRAM clock pin found behind [$inst getName]"
+    continue
+  }
+  set lead [expr {$core_mean - [slow_pin_arrival $macro_pin]}]
+  puts [format "SRAM clock %s %.3f ns before the registers" $macro_pin $lead]
+  if {$lead >= [lindex $sram_window 0]} {
+    continue
+  }
+  set start_location [$inst getLocation]
+  set best [list 1 [expr {abs($lead - $sram_lead_target)}] $start $start_location $lead]
+  set net $start
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [driving_buffer $net]
+    if {$driver eq ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= 8} {
+      break
+    }
+    set location [$driver getLocation]
+    $input disconnect
+    $input connect $net
+    $inst setLocation {*}$location
+    set trial [expr {$core_mean - [slow_pin_arrival $macro_pin]}]
+    puts [format "  on %s: %.3f ns" [$net getName] $trial]
+    set outside [expr {$trial < [lindex $sram_window 0] || $trial > [lindex $sram_window 1]}]
+    set candidate [list $outside [expr {abs($trial - $sram_lead_target)}] $net $location $trial]
+    if {$outside < [lindex $best 0] || ($outside == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
+      set best $candidate
+    }
+  }
+  lassign $best outside off net location trial
+  $input disconnect
+  $input connect $net
+  $inst setLocation {*}$location
+  if {$net ne $start} {
+    lappend moved_clock_buffers [$inst getName]
+  }
+  puts [format "SRAM clock %s now on %s, %.3f ns before the registers" $macro_pin [$net getName] $trial]
+}
+
 # Clock-pin slew
 # A register clock pin over the target at typical gets a clock buffer of its own beside it, which keeps the long
 # branch of the tree net off the pin.
@@ -347,7 +438,7 @@ set free [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] && [$inst isPlaced]
-      && ![$inst isFixed]} {
+      && ![$inst isFixed] && $name ni $moved_clock_buffers} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } elseif {![$inst isFixed]} {
