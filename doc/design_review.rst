@@ -5,7 +5,7 @@ The plan was reviewed twice, on the requirements and the plan alone, by working 
 it. Each row gives the failing case as it was found, its severity, the fix that the specification now
 carries, and the test or run that covers it. Bench runs are named as ``signoff`` names them
 (``test=workload`` and so on). Where a row's test has not yet passed, the README lists it as open.
-Every bench run and sign-off check named below passed in the full sign-off of run4_fix2 (SIGNOFF PASS,
+Every bench run and sign-off check named below passed in the full sign-off of run4_fix3 (SIGNOFF PASS,
 recorded in the run records), and the project's floorplan and scan chain checks passed on run4. The
 first row stays open for a two-lane build, as it says.
 

@@ -342,7 +342,8 @@ routed parasitics and, in order: brings the ``aclk`` balance cells to the size t
 mean latencies, gives each register clock pin over 145 ps of slew at typical a clock buffer of its own,
 repairs slew, capacitance and fanout, then setup and hold with a margin, repairs slew again, gives each
 SRAM input over 0.5 ns of slew at slow a buffer beside its pin, and puts a buffer after the driver of
-each net with a cell input over 1.75 ns at slow. Only new and resized cells are legalized; the nets
+each net with a cell input over 1.75 ns at slow. Before these, an SRAM clock whose lead at slow is under
+0.5 ns is moved up the clock tree, one net at a time and up to four, to the lead nearest 0.75 ns. Only new and resized cells are legalized; the nets
 whose pins changed are routed again, antennas repaired and the fill placed anew. The routed block that
 sign-off judges is this stage's result.
 

@@ -72,12 +72,11 @@ run4_fix2: the fix stage with slow-net buffers, commit 8eff7e4
 The fix stage now puts a sg13g2_buf_4 after the driver of each net with a cell input over 1.75 ns at
 slow (70% of the limit). ``make fix FLOW_VARIANT=run4 FIX_VARIANT=run4_fix2`` ran it on run4's routed
 database in 25 minutes: 2 such nets, 11 sg13g2_buf_4 in all, 58 antenna diodes, 270 nets routed again,
-and the same timing estimate as run4_fix. This variant is the design that ``make`` builds at 8eff7e4
-(as ``lanes1_fix``).
+and the same timing estimate as run4_fix.
 
 ``signoff run signoff/ceq.toml -D variant=run4_fix2 -j 12 --record`` ran every check in 35 minutes and
 ended ``SIGNOFF PASS ceq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Its
-output is in ``run4_fix2_signoff.txt`` beside this record and its figures in ``signoff.csv``:
+output is in ``run4_fix2_signoff.txt`` beside this record:
 
 ====================================  =====================================================
 figure                                run4_fix2
@@ -93,8 +92,8 @@ DRC / LVS                             3 of 3 / 11 of 11; the kit's extra rules n
                                       (``extra_rules = false``), density not checked
 ====================================  =====================================================
 
-Own checks
-~~~~~~~~~~
+Own checks of run4_fix2
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Run on run4_fix2 (run4's synthesized netlist for the reset simulation, run4's placed database for the
 floorplan check):
@@ -117,5 +116,41 @@ to 2.987 ns. The other eight SRAM clocks lead by 0.62 to 0.95 ns. After routing 
 to +0.31 ns from the tree stage's estimate, so a target alone cannot place all ten; the tree stage also
 left response RAM 2 on the last net it tried (-0.087 ns) where an earlier try had measured 0.733 ns.
 
-Worst paths of each mode and corner are in ``run4_fix2_paths.txt`` beside this record, cut by
+run4_fix3: SRAM clocks moved up the tree, commit 108afd1
+--------------------------------------------------------
+
+The fix stage now moves the input of an SRAM clock buffer whose lead at slow is under 0.5 ns up the
+clock tree, one net at a time and up to four, and stands the buffer beside the cell that the new net
+drives; the measured lead nearest 0.75 ns is kept. ``make fix FLOW_VARIANT=run4 FIX_VARIANT=run4_fix3``
+(26 minutes) moved response RAM 1 from 0.383 to an estimated 0.728 ns (three nets up) and response RAM 2
+from 0.210 to 0.680 ns (four nets up), and routed 276 nets again; its other edits and its timing
+estimate were those of run4_fix2. This variant is the design that ``make`` (target ``design``) builds at
+commit 108afd1, there named ``lanes1_fix``.
+
+``signoff run signoff/ceq.toml -D variant=run4_fix3 -j 12 --record``, with ``signoff/pending`` empty,
+ran every check in 41 minutes and ended ``SIGNOFF PASS ceq: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``. Its output is in ``run4_fix3_signoff.txt`` and its figures in ``signoff.csv``:
+
+====================================  =====================================================
+figure                                run4_fix3
+====================================  =====================================================
+setup WNS                             +1.355 ns at slow (func); shift +17.586 ns
+hold WNS                              +0.032 ns at fast, both modes; +0.074 typical, +0.107 slow
+electrical                            19 of 19 items
+power on the workload                 37.12 mW at typical
+static IR drop                        0.043% on VDD, 0.042% on VSS, fed at the TopMetal1 pins
+cell area / wire length               1,205,900 um2 / 3,721,000 um
+rtl                                   7 of 7 items; 475 of 25,453 points on 20,000 random cycles
+DRC / LVS                             3 of 3 / 11 of 11; the kit's extra rules not run, density not
+                                      checked
+====================================  =====================================================
+
+Own checks of run4_fix3: scan PASS (8 chains of 924 flops, 3 lockup latches, 0 mismatches), hold area
+PASS (1.40%), clock report PASS at slow and fast. At slow the SRAM clocks lead the registers' mean by
+0.624 to 0.952 ns (response RAM 1 0.679, RAM 2 0.712), the ``aclk`` mean is 0.096 ns behind ``clk``'s
+(the rerouted clock nets moved it from 0.108), and insertion is 1.891 to 3.003 ns for ``clk`` (mean
+2.843) and 2.904 to 2.974 ns for ``aclk``. The reset simulation and the floorplan check read run4's
+synthesized netlist and placed database, which the fix stage does not change, and pass.
+
+Worst paths of each mode and corner are in ``run4_fix3_paths.txt`` beside this record, cut by
 ``scripts/path_excerpts.py`` from the run's timing reports.

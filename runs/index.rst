@@ -14,14 +14,15 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 004    run3, register names kept    final       +1.00     --         0        --        0      0           --      --
 005    run4_fix, frozen RTL         fix         +1.354    +2.346     0        +0.034    0      0           57,464  1.206
 006    run4_fix2, slow-net buffers  fix         +1.351    +2.346     0        +0.034    0      0           57,464  1.206
+007    run4_fix3, SRAM clocks       fix         +1.355    +2.346     0        +0.032    0      0           57,464  1.206
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
 :doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
-Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 and 006 are
+Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 to 007 are
 sign-off's figures of full runs (clk setup at slow, hold at fast, both modes); their aclk figure is the
 fix stage's own estimate, and cells are those of synthesis without ABC buffers, area the sign-off's
-cell area. Run 006 ended in SIGNOFF PASS. In run 005 the design failed only electrical (three slew misses); its
+cell area. Runs 006 and 007 ended in SIGNOFF PASS; 007, with the own clock report passing too, is the signed-off design. In run 005 the design failed only electrical (three slew misses); its
 other failures were pending rows of run1 under which nothing failed any more.

@@ -1,15 +1,15 @@
 name,figure,value
 ceq,bench_frame_cycles,37910
-ceq,cell_area_um2,1.20596e+06
+ceq,cell_area_um2,1.20595e+06
 ceq,core_area_um2,7.42112e+06
 ceq,die_area_um2,7.62714e+06
 ceq,excepted_endpoints,12
 ceq,exceptions,7
-ceq,hold_slack_ns,0.033723
+ceq,hold_slack_ns,0.03224
 ceq,max_delays_ns,5
 ceq,period_ns,11.111
-ceq,power_mw,37.1204
-ceq,setup_slack_ns,1.35096
+ceq,power_mw,37.1229
+ceq,setup_slack_ns,1.35468
 ceq,synth_cells,118349
 ceq,timed_endpoints,30773
-ceq,wire_length_um,3.72124e+06
+ceq,wire_length_um,3.72099e+06

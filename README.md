@@ -7,32 +7,32 @@ four decision-directed passes of intercarrier-interference cancellation over the
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Layout of run4_fix2](runs/run4_layout.png)
+![Layout of run4_fix3](runs/run4_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
-macros in the west strip. The lane logic fills the channel between the rows. The picture is run4_fix2,
+macros in the west strip. The lane logic fills the channel between the rows. The picture is run4_fix3,
 the routed design after the fix stage, drawn by `scripts/layout_picture.py` from its GDS.
 
 ## Targets and results
 
-Figures are from the full sign-off run of run4_fix2 (`make final` at commit 77645b3, fix stage at
-commit 8eff7e4, recorded in `runs/005_frozen_rtl_full_signoff.rst` and `runs/signoff.csv`) unless the
-row names another run. That run ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable, the last since it wrote the first `runs/signoff.csv`). The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and the density rules were not checked; both are printed as notes on every run. Two of the project's own clock figures are still open (below and in `signoff/pending`).
+Figures are from the full sign-off run of run4_fix3 (`make final` at commit 77645b3, fix stage at
+commit 108afd1, recorded in `runs/005_frozen_rtl_full_signoff.rst` and `runs/signoff.csv`) unless the
+row names another run. That run ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable, the last since it wrote the first `runs/signoff.csv`). The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and the density rules were not checked; both are printed as notes on every run. `signoff/pending` is empty, and the project's own checks pass on the same database.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup WNS +1.351 ns at slow (both modes) | met |
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup WNS +1.355 ns at slow (func; shift +17.586 ns) | met |
 | AXI clock | 45 MHz, synchronous at half, 0.6 ns | included in the row above | met |
-| hold | 50 ps uncertainty, every corner | hold WNS +0.034 ns at fast, both modes | met |
+| hold | 50 ps uncertainty, every corner | hold WNS +0.032 ns at fast, both modes | met |
 | scan shift | 25 MHz, eight chains, full scan | shift mode met; 8 chains of 924 flops with 3 lockup latches, flushed by `scripts/scan_shift_sim.sh` | met |
 | port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sign-off sdc and constrained checks pass | met |
 | outline | 1.25:1, 56% starting utilization | die 3088.76 x 2469.32 um (1.251:1), 56.0% at the floorplan (run1), 57.0% placed (run4) | met |
 | edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes on run4 | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off routing check passes with top layer Metal5 and supply TopMetal1 | met |
 | static IR drop | within 3% per rail | sign-off ir passes (fed at the TopMetal1 block pins) | met |
-| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 8 of 10 SRAMs 0.62 to 0.95 ns; response RAM 1 0.383 and RAM 2 0.209 ns at slow (`scripts/clock_report.tcl`) | open |
-| aclk against clk | mean latencies within 0.1 ns | 0.108 ns at slow, -0.014 ns at fast (`scripts/clock_report.tcl`) | open |
-| hold buffers | under 10% of standard-cell area | 1.40% (16,689 um2 of 1,189,359 um2, `scripts/hold_area.tcl`) | met |
+| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow for all ten SRAMs (`scripts/clock_report.tcl`; run4_fix2 had two at 0.383 and 0.209) | met |
+| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow, -0.019 ns at fast (`scripts/clock_report.tcl`; run4_fix2 0.108) | met |
+| hold buffers | under 10% of standard-cell area | 1.40% (16,689 um2 of 1,189,388 um2, `scripts/hold_area.tcl`) | met |
 | frame time | 50,000 cycles per frame | frame_cycles 37,910 (testbench workload run) | met |
 | cells | about 31,000 planned, ceiling 62,000 | 57,464 logic cells after synthesis (118,359 with the ABC buffers that the floorplan removes) | within the ceiling, over the plan |
 | power | (reported) | 37.12 mW on the workload at the typical corner | reported |
@@ -46,18 +46,19 @@ review or a failing test, written in its commit message; none has been made sinc
 with it: die 3088.76 x 2469.32 um (7,627,137 um2), core 3053.76 x 2434.32 um inside a 17.5 um margin,
 56.0% utilization at the floorplan (cells 1,014,934 um2 with scan flops, macros 3,147,756 um2).
 
-The routed design passes the project's sign-off: run4_fix2, built by `make final` at commit 77645b3
-and the fix stage at commit 8eff7e4, ended in SIGNOFF PASS (`runs/run4_fix2_signoff.txt`). At those
-commits `make` (target `design`) runs the same steps with 8 threads into the variant `lanes1_fix`;
-run4 and run4_fix2 are the variant names under which they were run.
+The routed design passes the project's sign-off: run4_fix3, built by `make final` at commit 77645b3
+and the fix stage at commit 108afd1, ended in SIGNOFF PASS with `signoff/pending` empty
+(`runs/run4_fix3_signoff.txt`). At commit 108afd1 `make` (target `design`) runs the same steps with 8
+threads into the variant `lanes1_fix`; run4 and run4_fix3 are the variant names under which they were
+run. The earlier variant run4_fix2 (fix stage at 8eff7e4) also ended in SIGNOFF PASS, but missed two
+of the project's own clock figures.
 
-The own checks on run4_fix2 (`runs/005_frozen_rtl_full_signoff.rst`): scan chains PASS (8 chains of
-924 flops, 3 lockup latches, traced and flushed), hold buffers PASS (1.40%), four-state reset
-simulation PASS (on run4's synthesized netlist), floorplan check PASS (57.0% placed, 0 misses). The
-clock report FAILS on two figures, each a row in `signoff/pending`: the clocks of response RAM 1 and 2
-arrive 0.383 and 0.209 ns before the registers' mean at slow (0.5 to 1.0 ns specified), and the `aclk`
-mean latency is 0.108 ns behind `clk`'s at slow (limit 0.1 ns). Insertion delay at slow: `clk` 1.890 to
-3.002 ns (mean 2.843), `aclk` 2.916 to 2.987 ns.
+The own checks on run4_fix3 (`runs/005_frozen_rtl_full_signoff.rst`): scan chains PASS (8 chains of
+924 flops, 3 lockup latches, traced and flushed), hold buffers PASS (1.40%), clock report PASS at slow
+and fast (SRAM leads 0.624 to 0.952 ns, `aclk` 0.096 ns behind `clk` at slow, which leaves 4 ps to the
+limit), and, on run4's synthesized netlist and placed database, which the fix stage does not change,
+the four-state reset simulation PASS and the floorplan check PASS (57.0% placed, 0 misses). Insertion
+delay at slow: `clk` 1.891 to 3.003 ns (mean 2.843), `aclk` 2.904 to 2.974 ns.
 
 Other limits of what was run: the `rtl` check rests 475 of its 25,453 compare points on 20,000 random
 cycles rather than a proof; the IR drop is fed at every TopMetal1 block pin, not at the chip's bumps;
