@@ -17,7 +17,7 @@ the routed design after the fix stage, drawn by `scripts/layout_picture.py` from
 
 Figures are from the full sign-off run of run4_fix3 (`make final` at commit 77645b3, fix stage at
 commit 108afd1, recorded in `runs/005_frozen_rtl_full_signoff.rst` and `runs/signoff.csv`) unless the
-row names another run. That run ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable, the last since it wrote the first `runs/signoff.csv`). The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and the density rules were not checked; both are printed as notes on every run. `signoff/pending` is empty, and the project's own checks pass on the same database.
+row names another run. That run ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable, the last since `--record` wrote `runs/signoff.csv` instead of comparing with it). The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and the density rules were not checked; both are printed as notes on every run. `signoff/pending` is empty, and the project's own checks pass on the same database.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -63,12 +63,14 @@ delay at slow: `clk` 1.891 to 3.003 ns (mean 2.843), `aclk` 2.904 to 2.974 ns.
 Other limits of what was run: the `rtl` check rests 475 of its 25,453 compare points on 20,000 random
 cycles rather than a proof; the IR drop is fed at every TopMetal1 block pin, not at the chip's bumps;
 the lane-boundary finding of the first review cannot arise with one lane, and the two-lane RTL is not
-tested by the bench.
+tested by the bench; 57,464 cells are within the ceiling but over the planned 31,000. The clock tree
+stage can leave an SRAM clock on the last tree net it tried (response RAM 2 at -0.087 ns in run4), which
+the fix stage then corrects; it corrects short leads only.
 
-The landing checks (`make ci`) took 21 minutes in a dry run of `.ci/run` from a fresh clone of commit 1adc390 with an empty HOME
-(`ci: 11 passed, 0 failed`): sign-off's function checks with coverage and mutants (2.5), synthesis to
-placement with the floorplan check (15), the early sign-off run on the placed database (1), the reset
-and scan checks (3) and the model and bad-input checks.
+The landing checks (`make ci`) took 22 minutes in a dry run of `.ci/run` from a fresh clone of commit
+a4aea73 with an empty HOME (`ci: 11 passed, 0 failed`): sign-off's function checks with coverage and
+mutants (2.4), synthesis to placement with the floorplan check (16.5), the early sign-off run on the
+placed database (0.7), the reset and scan checks (2.3) and the model and bad-input checks.
 
 ## Layout of the repository
 
