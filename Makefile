@@ -11,6 +11,9 @@ all: design
 
 include flow/flow.mk
 
+# Targets of the ECO, the hand-off views and the further checks
+-include $(sort $(wildcard $(CEQ_ROOT)/mk/*.mk))
+
 # Reference model and vectors
 vectors:
 	$(PYTHON) model/gen_vectors.py --out tests/cases
@@ -39,11 +42,28 @@ design:
 	$(MAKE) final
 	$(MAKE) fix
 
-# Full sign-off from a clean checkout, on the fixed variant
+# Full sign-off from a clean checkout: the block and its kit-update ECO, each under the release bars and followed
+# by the own checks. The ECO starts from the block's database and runs beside the block's sign-off.
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?= --release
 signoff: design
-	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) --record; status=$$?; \
+	$(MAKE) --no-print-directory -k -j 2 signoff_block signoff_eco
+
+signoff_block:
+	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
+
+signoff_eco: eco
+	$(SIGNOFF) run signoff/ceq_eco.toml -D variant=$(ECO_VARIANT) -D start=$(FIX_VARIANT) -j $(SIGNOFF_CORES) \
+		$(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory eco_own_checks || status=1; \
+	exit $$status
+
+# Figures of both levels for the record check, from runs of their own
+record:
+	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) --record
+	$(SIGNOFF) run signoff/ceq_eco.toml -D variant=$(ECO_VARIANT) -D start=$(FIX_VARIANT) --record
 
 # Own checks of what sign-off does not measure
 SCAN_ODB ?= $(FIX_RESULTS)/6_final.odb
@@ -52,7 +72,8 @@ HOLD_ODB ?= $(FIX_RESULTS)/6_final.odb
 CHECKS = $(CEQ_ROOT)/build/checks
 OPENROAD = openroad -no_init -no_splash
 
-.PHONY: scan_sim scan_sim_placed scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad own_checks
+.PHONY: scan_sim scan_sim_placed scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad own_checks \
+	eco_own_checks signoff_block signoff_eco record
 
 scan_sim:
 	bash $(CEQ_ROOT)/scripts/scan_shift_sim.sh $(SCAN_ODB)
@@ -99,6 +120,20 @@ reset_x_bad:
 	bash $(CEQ_ROOT)/scripts/reset_x_sim.sh --skip-reset $(FLOW_RESULTS)/1_2_yosys.v; test $$? -eq 1
 
 own_checks: scan_sim clock_report hold_area reset_x check_floorplan
+
+# On the ECO database, with the updated kit's views. The four-state reset simulation and the floorplan check read the
+# synthesized netlist and the placed database, which the ECO leaves as they are.
+eco_own_checks:
+	status=0; \
+	$(MAKE) --no-print-directory scan_sim SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
+		SCAN_SIM_OUT=build/checks/scan_eco || status=1; \
+	CLOCK_REPORT_CELL_LIBS=$(KIT_DIR)/lib CLOCK_REPORT_SETRC=$(KIT_SETRC) CLOCK_REPORT_RCX=$(KIT_RCX) \
+		CLOCK_REPORT_OUT=$(CHECKS)/clock_eco \
+		$(MAKE) --no-print-directory clock_report CLOCK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory hold_area HOLD_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory banned_cells || status=1; \
+	$(MAKE) --no-print-directory eco_changes || status=1; \
+	exit $$status
 
 # Worst paths per mode and corner from a sign-off run's timing reports
 PATHS_FROM ?= $(CEQ_ROOT)/build/signoff/ceq/timing
