@@ -222,6 +222,41 @@ The block is built with one lane. At the first synthesis two lanes gave 65,486 c
 31,000 cells and still fits four passes in the frame. The two-lane RTL is kept and reads and
 synthesizes, but the testbench runs the built configuration only.
 
+The estimate of 31,000 cells was low, and the planned size is now about 57,000 cells. The signed-off
+synthesis has 57,464: 57,454 standard cells and the ten macros, counted without the 60,895 ABC buffers
+that the floorplan removes. Every register, clock gate and macro belongs to the unit in its name, and
+every logic cell to the unit that takes the largest share of its fan-out (``make unit_size``). The lane
+and the band builder, first estimated at 9,000 and 5,000 cells, are each over 20,000.
+
+=================  =========  ======  ==========  ===========
+unit               registers   cells  area (um2)  ABC buffers
+=================  =========  ======  ==========  ===========
+lane                   2,708  22,089     331,572       23,490
+band builder           2,443  20,748     308,481       21,382
+header correlator        424   5,016      60,621        5,653
+interpolator             313   3,732      47,539        4,190
+register file            280   1,123      20,965        1,282
+frame control            761   2,684      52,906        2,588
+output                   463   2,062      36,454        2,310
+total                  7,392  57,454     858,539       60,895
+=================  =========  ======  ==========  ===========
+
+Frame control holds the body writer, both reset synchronizers, the tap skid buffer and the registers of
+the top level, and output holds the symbol skid buffer. Areas are those of the synthesized cells, before
+the floorplan turns the registers into scan flops. Only 104 of the 50,057 logic cells feed more than one
+unit. A hierarchical synthesis with the same settings, in which each module is optimized alone, gives
+59,391 cells, with the lane and the band builder within 2% of the table.
+
+=======================  ================================  =====  ==========
+role                     macro                             count  area (um2)
+=======================  ================================  =====  ==========
+receive buffers A and B  RM_IHPSG13_1P_2048x64_c2_bm_bist      4   1,966,534
+weight RAM               RM_IHPSG13_1P_2048x64_c2_bm_bist      2     983,267
+response RAMs            RM_IHPSG13_1P_256x32_c2_bm_bist       3     148,465
+header sample RAM        RM_IHPSG13_1P_256x32_c2_bm_bist       1      49,488
+total                                                         10   3,147,756
+=======================  ================================  =====  ==========
+
 Scaling
 -------
 
