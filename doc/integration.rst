@@ -80,3 +80,120 @@ Demapper
 The demapper receives 12-bit I and Q soft symbols, biased by the channel state ``b`` that comes with each
 symbol (``sym_csi``, 4,096 times the MMSE gain). A level-a point sits at ``E = b a L``. A demapper that
 wants unbiased values divides by ``b``.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the signed-off block into ``build/views/ceq/``, and ``make eco_views``
+writes those of the ECO database (variant ``ECO_VARIANT``, by default the flow variant with ``_eco``)
+into ``build/views/ceq_eco/``. The ECO views take their Liberty files from the updated kit
+(``KIT_SLOW_LIB_FILES``, ``KIT_TYP_LIB_FILES`` and ``KIT_FAST_LIB_FILES``) and their SPEF from
+``build/signoff/ceq_eco/parasitics/``. Every file is named for the block, ``ceq_top``. The figures in
+this section come from the signed-off variant run4_fix3 and the sign-off run on it.
+
+A run that misses an input, or whose step writes nothing, stops with ``VIEWS FAIL`` and leaves the
+previous views in place. ``make views_bad`` checks that a missing database and a missing SPEF folder
+are refused.
+
+==========================  ==============  ==========================================================
+file                        size            content
+==========================  ==============  ==========================================================
+ceq_top.gds                 125.6 MB        final layout with filler cells, as the flow wrote it
+ceq_top.lef                 49.5 kB         abstract with pins and obstructions
+ceq_top_pins.txt            21.5 kB         pin order
+ceq_top.v                   9.2 MB          netlist without supply pins
+ceq_top_pg.v                11.6 MB         netlist with VDD and VSS on every cell
+ceq_top_CORNER.lib          213 kB each     timing model of the functional mode
+ceq_top_CORNER.spef         84.6 MB each    parasitics of the sign-off extraction
+ceq_top_func.sdc            3.8 kB          functional mode constraints
+ceq_top_shift.sdc           2.7 kB          scan shift constraints
+==========================  ==============  ==========================================================
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The SPEF files are those that
+sign-off extracted for each corner (``build/signoff/ceq/parasitics/``, set by ``VIEWS_SPEF_DIR``), so
+the chip can time the netlist flat with the same parasitics that signed the block off. The fill and
+decap cells are left out of both netlists, as they have no signal pins. The antenna diodes stay in.
+
+Abstract and layers
+~~~~~~~~~~~~~~~~~~~
+
+The abstract comes from ``write_abstract_lef -bloat_occupied_layers``. The macro is 3088.76 x 2469.32 um
+(class BLOCK) and holds:
+
+- 285 signal pins, each a 0.2 x 0.72 um rectangle at the die edge, on Metal2 along the north edge and on
+  Metal3 along the west and east edges. None is on the south edge.
+- The supply pins VDD (USE POWER) and VSS (USE GROUND), each 41 TopMetal1 straps 4.0 um wide that run
+  north to south over the core (y = 18.3 to 2450.1 um) at a pitch of 75.6 um, with a VSS strap 6.0 um
+  west of each VDD strap.
+- One obstruction per layer on Metal1 to TopMetal1, from x = 0 to 3088.76 um and from y = 18.27 um up to
+  the north edge. Below y = 18.27 um the layout has no shape on any of these layers.
+
+Inside the outline the block uses Metal1 to Metal5 for its cells and signal routes (routed on Metal2 to
+Metal5), Metal1 for its rails, Metal5 and TopMetal1 for its supply grid. TopMetal2 is left to the chip,
+and nothing of the block is drawn on it. The chip's TopMetal2 supply grid runs east to west, the
+layer's direction, across the straps and connects to them through TopVia2. No other chip wiring may
+enter the outline on Metal1 to TopMetal1. The strip below y = 18.27 um is empty but lies inside the
+outline, so a chip router that follows only the LEF obstructions needs a routing blockage there. Each
+signal pin is reached from outside the outline on its own layer.
+
+``make views`` reads the abstract back into a fresh session with the kit's technology LEF and compares
+every pin's layer, position and direction with the pin order file, which is written from the database.
+
+Pin order
+~~~~~~~~~
+
+``ceq_top_pins.txt`` has one line per signal pin, with name, direction, edge, layer and the centre of the
+pin in um. Lines are sorted by edge (north, east, south, west) and by x along the north and south edges
+or by y along the west and east edges.
+
+======  ======  ======  =======  =======================
+edge    layer   inputs  outputs  range along the edge
+======  ======  ======  =======  =======================
+north   Metal2  73      41       x = 153.1 to 424.3 um
+east    Metal3  1       38       y = 1167.2 to 1247.0 um
+west    Metal3  87      45       y = 442.7 to 1998.8 um
+======  ======  ======  =======  =======================
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written by ``write_timing_model`` in an openroad session that loads only its own
+corner. The session reads the kit's standard cell Liberty of the corner and the two SRAM Liberty files
+named in ``flow/config.mk`` (the SRAMs' -55 C files at the fast corner), the functional SDC and the
+corner's sign-off SPEF, and every net with a load is checked to be annotated. The 610
+drivers without a load (the clock tree's dummy loads, unused SRAM output buffers and the unused AXI
+address and protection inputs) have no wire and are not annotated. The model's copy of the SDC drops
+``set_driving_cell``, because the chip's own driver is timed into the model's input pins.
+
+The models describe the functional mode with ``test_mode`` and ``scan_en`` held low, as it was signed
+off. Those two pins, the four unused AXI address bits and the six protection bits carry no check. The
+resets carry a setup check only, and the four response bits ``s_axi_bresp`` and ``s_axi_rresp``, which
+are tied low, carry no arc. ``scan_in`` has setup and hold checks in the functional model, because the
+scan multiplexer sits inside the flops, but they matter only in shift. Scan shift is not modelled and is
+timed on the netlist with the SPEF and ``ceq_top_shift.sdc``. Output delays are tables of load from 1
+to 300 fF. VDD and VSS are ``pg_pin`` groups.
+
+Each model carries the insertion delay of ``clk`` and ``aclk`` from the port to the sinks as minimum
+and maximum clock tree paths. They are the tree's own, without the SDC's 5% derate. The earliest
+``clk`` sink is an SRAM clock pin, which the tree feeds ahead of the registers (see Clock tree in
+:doc:`plan`).
+
+=================  ===============  ===============
+corner             clk (ns)         aclk (ns)
+=================  ===============  ===============
+slow_1p08V_125C    1.423 to 2.575   2.846 to 2.968
+typ_1p20V_25C      0.935 to 1.707   1.762 to 1.851
+fast_1p32V_m40C    0.653 to 1.226   1.163 to 1.234
+=================  ===============  ===============
+
+The two SDC files are the block's own, unchanged. Both source the sign-off's ``sdc.tcl`` for
+``at_mean_arrival``, which sets every port budget against the mean clock arrival at the block's
+registers, so they can only be read where that file is installed.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The sign-off run on run4_fix3 measured a static drop of 0.043% on VDD (0.52 mV) and 0.042% on VSS
+(0.50 mV) for the workload's 37.12 mW at the typical corner, with the grid fed at every TopMetal1 pin
+of the block. That leaves about 2.95% of the 3% allowed per rail to the chip's grid up to the straps,
+provided the chip feeds every one of them.

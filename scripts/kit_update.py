@@ -327,17 +327,18 @@ def main():
 
     errors = []
     kit = pathlib.Path(args.pdk_root) / "ihp-sg13g2"
-    if not args.pdk_root and (args.liberty is None or args.rules is None):
-        errors.append("PDK_ROOT is not set and --liberty or --rules is not given")
-    if not args.flow_home and args.setrc is None:
-        errors.append("FLOW_HOME is not set and --setrc is not given")
+    if not args.pdk_root and args.rules is None:
+        errors.append("PDK_ROOT is not set and --rules is not given")
+    if not args.flow_home and (args.setrc is None or args.liberty is None):
+        errors.append("FLOW_HOME is not set and --setrc or --liberty is not given")
     if errors:
         for error in errors:
             print(f"kit_update: {error}", file=sys.stderr)
         return 1
-    libraries = args.liberty or [kit / "libs.ref/sg13g2_stdcell/lib" / f"sg13g2_stdcell_{corner}.lib"
-                                 for corner in CORNERS]
-    set_rc = args.setrc or pathlib.Path(args.flow_home) / "platforms/ihp-sg13g2/setRC.tcl"
+    # The flow platform's copies, which sign-off also reads for this kit
+    platform = pathlib.Path(args.flow_home) / "platforms/ihp-sg13g2"
+    libraries = args.liberty or [platform / "lib" / f"sg13g2_stdcell_{corner}.lib" for corner in CORNERS]
+    set_rc = args.setrc or platform / "setRC.tcl"
     rules = args.rules or kit / "libs.tech/librelane/openrcx" / RULES_NAME
 
     names = [library.name for library in libraries]
