@@ -7,7 +7,7 @@ carries, and the test or run that covers it. Bench runs are named as ``signoff``
 (``test=workload`` and so on). Where a row's test has not yet passed, the README lists it as open.
 Every bench run and sign-off check named below passed in the full sign-off of run4_fix3 (SIGNOFF PASS,
 recorded in the run records), and the project's floorplan and scan chain checks passed on run4. The
-first row stays open for a two-lane build, as it says.
+first row's two-lane case is covered by ``make bench_lanes2``, which runs in CI.
 
 First review
 ------------
@@ -25,10 +25,11 @@ First review
      - high
      - Lane 1 starts every pass eight cycles after lane 0, the edge decisions cross through two register
        stages, and a neighbour in the other lane always contributes its previous-pass decision.
-     - The block is built with one lane (``N_LANES = 1``), which has no boundary, so the case cannot
-       arise in it. The two-lane RTL keeps the fix. It is not exercised by the testbench, which cannot
-       override the top's parameter, and this row stays open for a two-lane build. The ``boundary``
-       vectors and the model's check that one and two lanes give different symbols remain.
+     - The block is built with one lane (``N_LANES = 1``), which has no boundary. The two-lane RTL
+       keeps the fix and passes ``make bench_lanes2``: ``test=workload`` and ``test=boundary`` built
+       with two lanes, every symbol equal to the model's two-lane vectors, carriers 1,888 to 1,891
+       included. In the ``boundary`` vectors the decisions at those carriers change between passes,
+       and the model checks that one and two lanes give different symbols. The row is closed.
    * - Slicer on the biased MMSE output. With ``|H|^2 = 5 sigma^2`` (b = 0.833) a 64QAM point at 7
        arrives at 5.83 and is decided as 5.
      - medium

@@ -219,8 +219,9 @@ built from two 2048x64 macros, and every pass takes 7,560 cycles. The macro coun
 
 The block is built with one lane. At the first synthesis two lanes gave 65,486 cells and one lane
 46,446 (Yosys with Booth multipliers on the kit's slow Liberty), so one lane comes nearer the planned
-31,000 cells and still fits four passes in the frame. The two-lane RTL is kept and reads and
-synthesizes, but the testbench runs the built configuration only.
+31,000 cells and still fits four passes in the frame. The two-lane RTL is kept and synthesizes, and
+the testbench runs it on the workload and boundary cases (``make bench_lanes2``) besides the built
+configuration.
 
 The estimate of 31,000 cells was low, and the planned size is now about 57,000 cells. The signed-off
 synthesis has 57,464: 57,454 standard cells and the ten macros, counted without the 60,895 ABC buffers

@@ -60,8 +60,14 @@ longecho           longecho        an echo at delay 79 with 320 Hz Doppler, wher
 ``frame_cycles`` is taken on the first body whose response and symbols both flow at full rate, from the
 first mean-response word accepted to the last symbol of that body.
 
-With ``N_LANES`` = 1, as built, carriers 1,888 to 1,891 are ordinary neighbours. The lane boundary of the
-two-lane configuration is not exercised by this testbench, which cannot override the top's parameter.
+With ``N_LANES`` = 1, as built, carriers 1,888 to 1,891 are ordinary neighbours. The two-lane
+configuration is simulated by ``make bench_lanes2``, which builds the same testbench with
+``CEQ_TB_LANES=2`` passed to ``ceq_top`` and runs ``test=workload`` on all four bodies and
+``test=boundary`` against the two-lane vectors in ``tests/cases/lanes2``. The sign-off bench never sets
+the define, so it keeps the top's default. In the boundary case the decisions at carriers 1,888 to 1,891
+change between passes in every body, and one and two lanes give different symbols at 12 carriers of
+body 1, as the generator checks. ``make bench_lanes2_bad`` runs the two-lane build on the one-lane
+boundary vectors and must see them refused. Both targets are CI steps.
 
 Results
 -------
@@ -77,11 +83,69 @@ frame_cycles                37,910 (limit 50,000)
 coverage                    98.8% of lines, 97.1% of branches
 mutants, all modules        29 of 30 caught (26 needed)
 mutants, control logic      17 of 20 caught (14 needed)
+two lanes                   7 bodies, 26,460 symbols, none differing;
+                            frame_cycles 26,615; about 1 minute
+checks inside the block     12 of 12 runs pass, and the four mutants fail
 ==========================  ==========================================
 
-Survivors: the SRAM read enable during writes, which no output can show; the interpolator's compare
-valid bit and the correlator's accumulate enable, for which no port-level effect was found; and the band
-builder's clock-gate enable stuck on, which only costs power.
+The last two rows come from ``make bench_lanes2`` and ``make bench_internal bench_internal_bad`` on the
+working tree of commit 66437bf.
+
+Four mutants of sign-off's draw survive, because none of them changes a port. We applied each to a
+copy of the RTL (the diffs are in ``tb/mutants``) and all twelve runs still passed.
+
+- 13 holds the read enable of lane 0's first weight RAM high during writes, so the macro writes through
+  to its read register. The passes read the weight RAM only after band building has ended, since a
+  response waits while passes run, so that read data is never used.
+- 92 sets the interpolator's ``compare_valid`` while the pipeline is stalled. A stage is empty during a
+  stall only when the last word of a tap block waits for ``tap_ready``. The empty slot carries phase 0,
+  so it neither loads ``keep_a`` or ``keep_b`` nor releases a word, and the gated clock stops when the
+  block ends.
+- 94 lets ``acc_i[5]`` accumulate in the cycles of a correlation that have neither a valid sample nor the
+  write-out shift. The next round starts with ``accumulate_first``, which reloads every accumulator, so
+  that value is never written out.
+- 97 keeps the band builder's clock gate open, which only costs power.
+
+Since the ports cannot show them, the rules that these mutants break are checked inside the block by
+modules that ``tb/ceq_tb_internal.sv`` binds into the RTL modules and the kit cells:
+
+=========================  =======================================================================
+check                      rule
+=========================  =======================================================================
+SRAM enables               at every macro, read enable low whenever write enable is high
+band builder clock         no edge of its gated clock later than 64 cycles after the last word of
+                           a response block
+interpolator pipeline      the valid tags of the five stages count the operations issued and not
+                           yet retired
+correlator accumulators    without a valid sample an accumulator holds, or takes its neighbour's
+                           value during the write-out
+=========================  =======================================================================
+
+A check fails the run through ``ceq_tb``'s own failure path and names the instance. The checks start
+eight cycles after each core reset, because clock gates are held open in reset. Sign-off's design check
+refuses a bench that reaches inside the block, ``bind`` included, so the file is not in ``design.json``
+and sign-off's mutants check still counts the four as survivors. ``make bench_internal`` builds the
+bench with the file and runs the twelve sign-off runs. ``make bench_internal_bad`` applies each diff
+and expects its check to fail the run:
+
+=======  ==============  =====================================================================
+mutant   run             first failure
+=======  ==============  =====================================================================
+13       workload        ``u_lane_0.g_bank[0].u_weight.u_macro``: read enable high during a
+                         write (cycle 67,490)
+92       backpressure    ``u_interp``: 1 valid tags in the interpolator pipeline for 0
+                         operations in flight (cycle 65,471)
+94       workload        ``u_hdr_corr``: accumulator 5 changed to (-291, 1006) without a valid
+                         sample, expected (48577, 1006) (cycle 55,000)
+97       workload        ``u_band.u_clock_gate.u_gate``: band builder clock running with no
+                         response in the band builder (cycle 7)
+=======  ==============  =====================================================================
+
+The backpressure run holds ``tap_ready`` low for 40 cycles once 507 taps of a block are taken, so that
+the interpolator stalls with an empty stage behind its last word, which mutant 92 needs. On a netlist no
+module of the RTL is instantiated, so nothing binds to the interpolator and correlator, and the bench
+then turns every internal check off and prints a note. Built with the file on sign-off's flattened
+synthesized netlist, ``test=workload`` from a random start printed the note and passed.
 
 Own checks
 ----------

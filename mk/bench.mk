@@ -1,0 +1,91 @@
+# Testbench builds outside sign-off: the two-lane configuration, and the checks inside the block
+
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS = $(BENCH_KIT)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $(BENCH_KIT)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(BENCH_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CEQ_ROOT)/tb/ceq_tb_cells.sv
+BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CEQ_ROOT)/design.json"))["files"]))')
+BENCH_TB = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CEQ_ROOT)/design.json"))["bench"]["files"]))')
+BENCH_OUT ?= $(CEQ_ROOT)/build/bench
+
+# Shell functions of the recipes: build FOLDER DEFINES-AND-SOURCES, from the project root, and passed LOG,
+# which needs BENCH PASS as the last line before Verilator's report and no BENCH FAIL
+BENCH_SHELL = build() { \
+	  mkdir -p "$$1" && (cd $(CEQ_ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	    -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL --top-module ceq_tb -j 2 -O1 --Mdir "$$1/obj" -o bench \
+	    $(BENCH_MODELS) $${@:2} > "$$1/build.log" 2>&1) || { tail -40 "$$1/build.log"; return 1; }; }; \
+	passed() { [ "$$(grep -v '^- ' "$$1" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$$1"; }
+
+.PHONY: vectors_lanes2 bench_lanes2_build bench_lanes2 bench_lanes2_bad bench_internal_build bench_internal \
+	bench_internal_bad
+
+# Two lanes
+
+BENCH_LANES2_CASES = workload boundary
+
+vectors_lanes2:
+	cd $(CEQ_ROOT) && $(PYTHON) model/gen_vectors.py --out tests/cases/lanes2 --lanes 2 --only $(BENCH_LANES2_CASES)
+
+bench_lanes2_build:
+	$(BENCH_SHELL); build $(BENCH_OUT)/lanes2 -DCEQ_TB_LANES=2 $(BENCH_RTL) $(BENCH_TB)
+
+# The workload runs all four bodies
+bench_lanes2: bench_lanes2_build
+	$(BENCH_SHELL); cd $(CEQ_ROOT); status=0; \
+	for name in $(BENCH_LANES2_CASES); do \
+	  log=$(BENCH_OUT)/lanes2/$$name.log; \
+	  bodies=""; [ $$name = workload ] && bodies=+bodies=4; \
+	  start=$$(date +%s); \
+	  $(BENCH_OUT)/lanes2/obj/bench +test=$$name +case=lanes2/$$name $$bodies > $$log 2>&1; \
+	  grep -E "^(case|symbols|FIGURE|BENCH)" $$log; \
+	  if passed $$log && grep -q "vectors for 2 lanes" $$log; then \
+	    echo "bench_lanes2: $$name passed in $$(( $$(date +%s) - start )) s"; \
+	  else echo "bench_lanes2: $$name FAILED, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The one-lane boundary vectors differ from the two-lane output in body 1, which the bench must refuse
+bench_lanes2_bad: bench_lanes2_build
+	$(BENCH_SHELL); cd $(CEQ_ROOT); log=$(BENCH_OUT)/lanes2/bad.log; \
+	$(BENCH_OUT)/lanes2/obj/bench +test=boundary +case=boundary > $$log 2>&1; \
+	grep -E "^(case|symbols|BENCH)" $$log; \
+	if passed $$log || ! grep -q "differs from its expected symbols" $$log; then \
+	  echo "expected the one-lane vectors to mismatch, see $$log"; exit 1; fi
+
+# Checks inside the block, on every sign-off run
+
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(CEQ_ROOT)/design.json"))["bench"]["plusargs"]))')
+
+bench_internal_build:
+	$(BENCH_SHELL); build $(BENCH_OUT)/internal $(BENCH_RTL) $(BENCH_TB) tb/ceq_tb_internal.sv
+
+bench_internal: bench_internal_build
+	$(BENCH_SHELL); cd $(CEQ_ROOT); status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_OUT)/internal/$${run//[+=,]/_}.log; \
+	  $(BENCH_OUT)/internal/obj/bench $${run//,/ } +period_ns=11.111 > $$log 2>&1; \
+	  if passed $$log && grep -q "^internal checks: " $$log; then echo "bench_internal: $$run passed"; \
+	  else grep "BENCH\|note" $$log; echo "bench_internal: $$run FAILED, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Each mutant in tests/cases/mutants, applied to a copy of rtl/, must fail its run through the check named
+BENCH_MUTANTS = 13_weight_read_in_write:+test=workload:read.enable.high.during.a.write \
+	92_compare_valid_stall:+test=backpressure,+seed=3:valid.tags.in.the.interpolator.pipeline \
+	94_accumulator_idle:+test=workload:changed.to.*without.a.valid.sample \
+	97_band_gate_open:+test=workload:band.builder.clock.running
+
+bench_internal_bad:
+	$(BENCH_SHELL); status=0; \
+	for entry in $(BENCH_MUTANTS); do \
+	  IFS=: read -r name run message <<< "$$entry"; \
+	  folder=$(BENCH_OUT)/mutants/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $(CEQ_ROOT)/rtl $$folder/; \
+	  patch -s -p0 -d $$folder < $(CEQ_ROOT)/tests/cases/mutants/$$name.diff || { status=1; continue; }; \
+	  build $$folder $$(echo $(BENCH_RTL) | sed "s|rtl/|$$folder/rtl/|g") $(BENCH_TB) tb/ceq_tb_internal.sv \
+	    || { status=1; continue; }; \
+	  (cd $(CEQ_ROOT) && $$folder/obj/bench $${run//,/ } +period_ns=11.111 > $$folder/run.log 2>&1); \
+	  grep -m 1 "BENCH FAIL" $$folder/run.log; \
+	  if passed $$folder/run.log || ! grep -q "BENCH FAIL: .*$$message" $$folder/run.log; then \
+	    echo "bench_internal_bad: mutant $$name was not refused by its check"; status=1; fi; \
+	done; \
+	exit $$status
