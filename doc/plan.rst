@@ -388,3 +388,35 @@ RTL freeze
 
 The RTL is frozen at commit 6c93e28. A later RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
+
+Kit-update ECO
+--------------
+
+A late update of the kit bans four cells (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_buf_1`` and ``sg13g2_mux4_1``) and raises the wire capacitance of Metal1 to Metal5 by 12%.
+``make kit_update`` writes a run-time copy of the changed views under ``build/kit``: the flow platform's
+standard-cell Liberty of the three corners with the four cells marked ``dont_use``, the flow's layer RC
+with the higher capacitance, and the kit's extraction rules with the coupling and ground capacitance
+of Metal1 to Metal5 raised by the same factor. The installed kit is never edited.
+
+The frozen design is not rebuilt for the update. ``make eco`` starts from the signed-off routed database
+(``lanes1_fix``) and writes the variant ``lanes1_eco``. Sign-off first extracts the start database with
+the updated rules, one SPEF a corner, and the stage times the design with those and the updated
+Liberty. It then works in this order:
+
+#. Every ``sg13g2_buf_1`` becomes a ``sg13g2_buf_2`` in place, and a small delay cell would become a
+   ``sg13g2_dlygate4sd3_1``. The signed-off database holds no ``sg13g2_mux4_1`` and no small delay
+   cell, so the stage stops on one rather than carry an untried replacement.
+#. The ``aclk`` balance cells and the buffers that the two clock roots drive are resized, one swap a
+   round, to bring the mean register latencies at slow within 0.05 ns. A swap keeps the nets and
+   their extracted parasitics, so the figure is the one sign-off will see.
+#. SRAM clock leads, clock-pin slew, slew and capacitance, setup and hold are repaired as in the fix
+   stage, with ``sg13g2_dlygate4sd3_1`` as the only delay cell.
+#. Only new and resized cells are legalized, the nets whose pins changed are routed again, antennas
+   are repaired and the fill is placed anew.
+
+Sign-off of the ECO uses ``signoff/ceq_eco.toml``, which names the updated Liberty and extraction
+rules for each corner, keeps ports, logic, pins, pin order and outline frozen against the signed-off
+database, and holds the ``aclk`` balance at slow and fast as goals. The project's own scripts count the
+banned instances and the changed share (at most 5% of the instances, not counting the replaced banned
+cells) and hold the macros to their places (``scripts/eco_checks.py``).

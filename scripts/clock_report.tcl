@@ -14,7 +14,7 @@ proc fail {message} {
 
 set odb [setting CLOCK_REPORT_ODB ""]
 set root [file normalize [file join [file dirname [info script]] ..]]
-set out [file join $root build checks clock]
+set out [setting CLOCK_REPORT_OUT [file join $root build checks clock]]
 if {$odb eq "" || ![file exists $odb]} {
   fail "no database '$odb' (set CLOCK_REPORT_ODB)"
 }
@@ -64,6 +64,9 @@ set sdc [setting CLOCK_REPORT_SDC [file join $root constraints ceq_func.sdc]]
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set platform [file join $flow_home platforms ihp-sg13g2]
 set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set cell_libs [setting CLOCK_REPORT_CELL_LIBS [file join $kit sg13g2_stdcell lib]]
+set layer_rc [setting CLOCK_REPORT_SETRC [file join $platform setRC.tcl]]
+set rcx_rules [setting CLOCK_REPORT_RCX [file join $platform rcx_patterns.rules]]
 set misses {}
 
 # Views of the corner
@@ -75,7 +78,7 @@ if {![dict exists $corner_files $corner]} {
 }
 lassign [dict get $corner_files $corner] cell_view macro_view
 if {[catch {
-  read_liberty [file join $kit sg13g2_stdcell lib $cell_view.lib]
+  read_liberty [file join $cell_libs $cell_view.lib]
   foreach macro {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     read_liberty [file join $kit sg13g2_sram lib ${macro}_$macro_view.lib]
   }
@@ -84,6 +87,7 @@ if {[catch {
   fail "cannot load the $corner corner: $message"
 }
 set block [ord::get_db_block]
+puts "corner $corner cells [file join $cell_libs $cell_view.lib], layer RC $layer_rc, extraction $rcx_rules"
 
 # Constraints with the built tree
 # Derates are removed so that the latencies are the tree's own.
@@ -110,10 +114,10 @@ foreach net [$block getNets] {
   }
 }
 if {[catch {
-  source [file join $platform setRC.tcl]
+  source $layer_rc
   if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+    extract_parasitics -ext_model_file $rcx_rules
     write_spef [file join $out $corner.spef]
     read_spef [file join $out $corner.spef]
   } else {

@@ -20,7 +20,7 @@ fi
 input="$(realpath "$input")"
 cd "$(dirname "$0")/.."
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
-out=build/checks/scan${cut_chain:+_cut}
+out=${SCAN_SIM_OUT:-build/checks/scan${cut_chain:+_cut}}
 rm -rf "$out"
 mkdir -p "$out"
 

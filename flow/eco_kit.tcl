@@ -1,0 +1,592 @@
+# Kit-update ECO on the signed-off routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Views of three corners
+# Clock-pin slew is judged at the typical corner, so it is loaded beside slow and fast.
+set corners {slow fast typ}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(CEQ_ECO_INPUT)
+source $::env(CEQ_KIT_SETRC)
+set block [ord::get_db_block]
+
+# Parasitics
+# Sign-off's extraction of the start database with the updated rules, one SPEF a corner, read ahead of the SDC,
+# whose port budgets count from the registers' mean clock arrival.
+foreach corner $corners {
+  set view [regsub {^sg13g2_stdcell_} [file rootname [file tail [lindex $::env([string toupper $corner]_LIB_FILES) 0]]] {}]
+  set spef [file join $::env(CEQ_ECO_SPEF) $view.spef]
+  if {![file exists $spef]} {
+    utl::error FLW 960 "No sign-off SPEF $spef for the $corner corner"
+  }
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(CEQ_SDC)
+
+# The flow's list and the four cells that the kit update bans
+set_dont_use $::env(DONT_USE_CELLS)
+set banned_cells $::env(CEQ_KIT_BANNED)
+set_dont_use $banned_cells
+
+# Worst slack, misses and their sum for each clock, corner and check
+proc timing_figures {label} {
+  foreach corner $::corners {
+    foreach {check side} {setup max hold min} {
+      foreach clock {clk aclk} {
+        set paths [find_timing_paths -corner $corner -path_delay $side -path_group $clock -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0.0]
+        set total 0.0
+        foreach path $paths {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        set worst [find_timing_paths -corner $corner -path_delay $side -path_group $clock -group_path_count 1]
+        puts [format "ECO %-7s %-4s %-5s %-4s worst %7.3f ns, %4d misses, total %8.3f ns" $label $corner $check $clock \
+          [get_property [lindex $worst 0] slack] [llength $paths] $total]
+      }
+    }
+  }
+  puts [format "ECO %-7s slew misses %d, capacitance misses %d" $label [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  puts [format "ECO %-7s aclk minus clk mean latency at slow %.3f ns" $label [clock_gap]]
+}
+
+proc clock_gap {} {
+  return [expr {[mean_clock_arrival aclk slow] - [mean_clock_arrival clk slow]}]
+}
+
+# Register clock pins above the slew target at the typical corner, SRAMs aside
+proc steep_clock_pins {target} {
+  set scenes [list [sta::find_scene typ]]
+  set found {}
+  foreach pin [lsort [lmap p [all_registers -edge_triggered -clock_pins] {get_full_name $p}]] {
+    if {[[[sta::sta_to_db_inst [[get_pins $pin] instance]] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    foreach edge {rise fall} {
+      if {[$vertex slew_scenes_string $edge $scenes max 0 4] > $target} {
+        lappend found $pin
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+timing_figures before
+
+# Database before the edits
+set old_masters [dict create]
+set old_status [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  dict set old_status [$inst getName] [$inst getPlacementStatus]
+}
+remove_fillers
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set old_nets [$net getName] [net_signature $net]
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Banned cells
+# A buf_1 becomes a buf_2 in place and a small delay cell a dlygate4sd3_1; repair below then mends what the new
+# delays break. The signed-off database holds no mux4_1, so no replacement for it is written and one stops the stage.
+set replaced [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $banned_cells} {
+    continue
+  }
+  switch $master {
+    sg13g2_buf_1 {
+      set new_master sg13g2_buf_2
+    }
+    sg13g2_dlygate4sd1_1 - sg13g2_dlygate4sd2_1 {
+      set new_master sg13g2_dlygate4sd3_1
+    }
+    default {
+      utl::error FLW 961 "[$inst getName] is a $master, for which the ECO has no replacement"
+    }
+  }
+  replace_cell [$inst getName] $new_master
+  dict incr replaced "$master to $new_master"
+}
+dict for {change count} $replaced {
+  puts "ECO replaced $count $change"
+}
+timing_figures replaced
+
+# aclk against clk
+# The delay cells that balanced the two roots after the tree, and the buffers that the two roots drive, may each
+# take another allowed size. Each round tries every such swap and keeps the one that brings the mean latencies at
+# slow closest. A swap keeps the nets and their extracted parasitics, so the gap is measured as sign-off will see
+# it. A buffer added at a root was tried first: its new net had no parasitics, and the root wire's 0.4 ns went
+# missing from the estimate.
+set balance_limit 0.05
+set ladders [dict create \
+  sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd3_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  sg13g2_buf_2 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  sg13g2_buf_4 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  sg13g2_buf_8 {sg13g2_buf_8 sg13g2_buf_16} \
+  sg13g2_buf_16 {sg13g2_buf_8 sg13g2_buf_16}]
+set balance_cells {}
+foreach port {clk aclk} {
+  set net [[$block findBTerm $port] getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $ladders [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend balance_cells [$inst getName]
+      if {[regexp {^a?clk_balance_} [$inst getName]]} {
+        set next [[$inst findITerm X] getNet]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+}
+set balance_cells [lsort -unique $balance_cells]
+puts "Balance candidates: $balance_cells"
+for {set round 0} {$round < 2} {incr round} {
+  set gap [clock_gap]
+  puts [format "aclk minus clk mean latency at slow %.3f ns" $gap]
+  if {abs($gap) <= $balance_limit} {
+    break
+  }
+  set best ""
+  set best_gap $gap
+  foreach name $balance_cells {
+    set current [[[$block findInst $name] getMaster] getName]
+    foreach cell [dict get $ladders $current] {
+      if {$cell eq $current} {
+        continue
+      }
+      replace_cell $name $cell
+      set trial [clock_gap]
+      puts [format "  %s as %s: %.3f ns" $name $cell $trial]
+      if {abs($trial) < abs($best_gap)} {
+        set best [list $name $cell]
+        set best_gap $trial
+      }
+    }
+    replace_cell $name $current
+  }
+  if {$best eq ""} {
+    break
+  }
+  replace_cell {*}$best
+  puts [format "Balance cell %s now %s, aclk minus clk %.3f ns" {*}$best $best_gap]
+}
+
+if {abs([clock_gap]) > $balance_limit} {
+  utl::warn FLW 951 [format "aclk and clk mean latencies at slow stay %.3f ns apart" [clock_gap]]
+}
+
+# SRAM clock lead
+# Each SRAM clock comes from a buffer beside the driver of a clock tree net (post_cts.tcl). After routing the
+# leads moved by -0.18 to +0.31 ns from the tree stage's estimate (run4), and two response RAMs ended 0.383
+# and 0.209 ns before the registers' mean. A lead under the window moves that buffer's input up the tree, one
+# net at a time, up to four nets, each time beside the cell that the new net drives on the way down, so that
+# the new wire on the tree net stays short. The measured lead nearest 0.75 ns is kept, one inside the window
+# first. A net with eight sinks already, the cells' fanout limit, is not taken.
+proc slow_pin_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+# The buffer that drives a net, if it is a plain buffer
+proc driving_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? $inst : ""}]
+    }
+  }
+  return ""
+}
+
+set sram_window {0.5 1.0}
+set sram_lead_target 0.75
+set moved_clock_buffers {}
+set core_mean [mean_clock_arrival clk slow]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set start [$input getNet]
+  set macro_pin ""
+  foreach repeater_pin [[[$inst findITerm X] getNet] getITerms] {
+    set repeater [$repeater_pin getInst]
+    if {[$repeater_pin isInputSignal] && [string match sram_clock_repeater_* [$repeater getName]]} {
+      foreach sink [[[$repeater findITerm X] getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          set macro_pin [$sink getName]
+        }
+      }
+    }
+  }
+  if {$macro_pin eq ""} {
+    utl::warn FLW 954 "No SRAM clock pin found behind [$inst getName]"
+    continue
+  }
+  set lead [expr {$core_mean - [slow_pin_arrival $macro_pin]}]
+  puts [format "SRAM clock %s %.3f ns before the registers" $macro_pin $lead]
+  if {$lead >= [lindex $sram_window 0]} {
+    continue
+  }
+  set start_location [$inst getLocation]
+  set best [list 1 [expr {abs($lead - $sram_lead_target)}] $start $start_location $lead]
+  set net $start
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [driving_buffer $net]
+    if {$driver eq ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= 8} {
+      break
+    }
+    set location [$driver getLocation]
+    $input disconnect
+    $input connect $net
+    $inst setLocation {*}$location
+    set trial [expr {$core_mean - [slow_pin_arrival $macro_pin]}]
+    puts [format "  on %s: %.3f ns" [$net getName] $trial]
+    set outside [expr {$trial < [lindex $sram_window 0] || $trial > [lindex $sram_window 1]}]
+    set candidate [list $outside [expr {abs($trial - $sram_lead_target)}] $net $location $trial]
+    if {$outside < [lindex $best 0] || ($outside == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
+      set best $candidate
+    }
+  }
+  lassign $best outside off net location trial
+  $input disconnect
+  $input connect $net
+  $inst setLocation {*}$location
+  if {$net ne $start} {
+    lappend moved_clock_buffers [$inst getName]
+  }
+  puts [format "SRAM clock %s now on %s, %.3f ns before the registers" $macro_pin [$net getName] $trial]
+}
+
+# Clock-pin slew
+# A register clock pin over the target at typical gets a clock buffer of its own beside it, which keeps the long
+# branch of the tree net off the pin.
+set clock_slew_target 0.145
+set clock_buffer_index 0
+foreach pin_name [steep_clock_pins $clock_slew_target] {
+  lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_clock_buffer_$clock_buffer_index -net_name eco_clock_$clock_buffer_index
+  [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
+  incr clock_buffer_index
+}
+puts "Clock buffers beside register clock pins: $clock_buffer_index"
+
+# Slew, capacitance and fanout
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# Setup
+# New nets carry no extracted parasitics until routed, so setup is repaired with a margin.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+
+# Hold
+# Endpoints that repair_timing leaves short of its margin get a delay cell ahead of the endpoint.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set delay_index 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+      lappend short [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set short [lsort -unique $short]
+  if {![llength $short]} {
+    break
+  }
+  foreach pin_name $short {
+    set inst [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$delay_index -net_name eco_hold_$delay_index
+    incr delay_index
+  }
+}
+puts "Delay cells placed after hold repair: $delay_index"
+
+# Slew and capacitance of the nets that setup and hold repair made
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# SRAM input slew
+# repair_design leaves routed nets into SRAM inputs over the pins' 0.595 ns at slow: in the third routed run five
+# such pins (the response RAMs' shared data bit 12 and two address bits) kept 0.61 to 0.69 ns after it. Each SRAM
+# input over the target gets a buffer of its own in the channel beside the pin, which takes the long wire off it.
+set sram_slew_target 0.5
+set sram_buffer_index 0
+set sram_pin_clearance [ord::microns_to_dbu 8.0]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    set vertex [lindex [$pin vertices] 0]
+    set steep 0
+    foreach edge {rise fall} {
+      if {[$vertex slew_scenes_string $edge [list [sta::find_scene slow]] max 0 4] > $sram_slew_target} {
+        set steep 1
+      }
+    }
+    if {!$steep} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $sram_pin_clearance : [$box yMax] + $sram_pin_clearance}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_full_name $pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_sram_buffer_$sram_buffer_index -net_name eco_sram_$sram_buffer_index
+    incr sram_buffer_index
+  }
+}
+puts "Buffers beside SRAM inputs: $sram_buffer_index"
+
+# Slow cell inputs
+# repair_design cannot rebuffer a net that keeps its extracted parasitics: in the fourth routed run a nand3_1
+# driving 0.166 pF gave 2.57 ns of slew at three inputs in sign-off, against 2.507. A net with a cell input over
+# 70% of that limit at slow gets a sg13g2_buf_4 beside its driver, which then drives the whole net.
+set cell_slew_target 1.75
+set slow_nets [dict create]
+set slow_scene [list [sta::find_scene slow]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      if {[$vertex slew_scenes_string $edge $slow_scene max 0 4] > $cell_slew_target} {
+        dict set slow_nets [$net getName] 1
+      }
+    }
+  }
+}
+set slew_buffer_index 0
+foreach net_name [lsort [dict keys $slow_nets]] {
+  set driver ""
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    utl::warn FLW 953 "Net $net_name is over the slew target with no cell driving it"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_slew_buffer_$slew_buffer_index -net_name eco_slew_$slew_buffer_index
+  incr slew_buffer_index
+}
+puts "Buffers after drivers of slow nets: $slew_buffer_index"
+
+# Antenna diodes at the SRAM edges
+# A net that the edits split loses the diode beside its SRAM pin or its gate. Each SRAM input net needs one diode
+# and each SRAM output net one for every gate it drives, placed as at global routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set pin_clearance [ord::microns_to_dbu 12.0]
+set diode_index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set diodes 0
+    set gates {}
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getMaster] eq $diode_master} {
+        incr diodes
+      } elseif {[$other getInst] ne $inst && [$other isInputSignal]} {
+        lappend gates $other
+      }
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set places [list [list $x [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $pin_clearance : [$box yMax] + $pin_clearance}]]]
+    } else {
+      set places [lmap gate $gates {[$gate getInst] getLocation}]
+    }
+    foreach place [lrange $places $diodes end] {
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_$diode_index]
+      $diode setLocation {*}$place
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diode_index
+    }
+  }
+}
+puts "SRAM antenna diodes added: $diode_index"
+global_connect
+
+timing_figures edited
+
+# Legal placement of new and resized cells
+# Every other cell is locked, so that detailed placement moves only what the edits made or changed.
+set locked {}
+set free [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] && [$inst isPlaced]
+      && ![$inst isFixed] && $name ni $moved_clock_buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {![$inst isFixed]} {
+    dict set free $name [$inst getLocation]
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus [dict get $old_status [$inst getName]]
+}
+check_placement -verbose
+dict for {name location} $free {
+  set inst [$block findInst $name]
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+  if {$distance > 50} {
+    puts [format "Legalization moved %s (%s) by %.1f um" $name [[$inst getMaster] getName] $distance]
+  }
+}
+
+# Changed nets
+# A net whose pins changed or moved loses its wires, and global routing then routes it again.
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq [net_signature $net]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed_nets
+}
+puts "Nets to route again: $changed_nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_eco_congestion.rpt
+
+# Detailed routing and antennas
+set route_args [list -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 952 "The fixed design has unrouted nets"
+}
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Edits
+# Fill cells are left out: the stage removed and placed them anew.
+set report [open $::env(REPORTS_DIR)/8_eco_changes.rpt w]
+set added [dict create]
+set resized [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master] || [string match FILLER_* $name]} {
+    continue
+  }
+  if {![dict exists $old_masters $name]} {
+    dict incr added $master
+    puts $report "added $name $master"
+    continue
+  }
+  set old_master [dict get $old_masters $name]
+  if {$old_master ne $master} {
+    dict incr resized "$old_master to $master"
+    puts $report "resized $name $old_master to $master"
+  }
+}
+set removed 0
+foreach name [dict keys $old_masters] {
+  set master [dict get $old_masters $name]
+  if {![string match sg13g2_fill_* $master] && ![string match FILLER_* $name] && [$block findInst $name] eq "NULL"} {
+    incr removed
+    puts $report "removed $name $master"
+  }
+}
+close $report
+foreach master [lsort [dict keys $added]] {
+  puts "ECO added [dict get $added $master] $master"
+}
+foreach change [lsort [dict keys $resized]] {
+  puts "ECO resized [dict get $resized $change] $change"
+}
+puts "ECO removed $removed cells, routed $changed_nets nets again"
