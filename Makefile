@@ -42,28 +42,34 @@ design:
 	$(MAKE) final
 	$(MAKE) fix
 
-# Full sign-off from a clean checkout: the block and its kit-update ECO, each under the release bars and followed
-# by the own checks. The ECO starts from the block's database and runs beside the block's sign-off.
+# Full sign-off from a clean checkout: the block and its kit-update ECO, each followed by its own checks. The
+# ECO starts from the block's database and runs beside the block's sign-off. Both runs renew runs/signoff.csv.
 SIGNOFF_CORES ?= 8
-SIGNOFF_ARGS ?= --release
 signoff: design
 	$(MAKE) --no-print-directory -k -j 2 signoff_block signoff_eco
 
 signoff_block:
-	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
+	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --record; status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
 signoff_eco: eco
 	$(SIGNOFF) run signoff/ceq_eco.toml -D variant=$(ECO_VARIANT) -D start=$(FIX_VARIANT) -j $(SIGNOFF_CORES) \
-		$(SIGNOFF_ARGS); status=$$?; \
+		--record; status=$$?; \
 	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	exit $$status
 
-# Figures of both levels for the record check, from runs of their own
-record:
-	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) --record
-	$(SIGNOFF) run signoff/ceq_eco.toml -D variant=$(ECO_VARIANT) -D start=$(FIX_VARIANT) --record
+# After make signoff: both levels under the release bars, compared with the figures just recorded, then the
+# hand-off views of both databases
+release:
+	$(MAKE) --no-print-directory -k -j 2 release_block release_eco
+	$(MAKE) --no-print-directory views eco_views
+
+release_block:
+	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --release
+
+release_eco:
+	$(SIGNOFF) run signoff/ceq_eco.toml -D variant=$(ECO_VARIANT) -D start=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --release
 
 # Own checks of what sign-off does not measure
 SCAN_ODB ?= $(FIX_RESULTS)/6_final.odb
@@ -73,7 +79,7 @@ CHECKS = $(CEQ_ROOT)/build/checks
 OPENROAD = openroad -no_init -no_splash
 
 .PHONY: scan_sim scan_sim_placed scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad own_checks \
-	eco_own_checks signoff_block signoff_eco record
+	eco_own_checks signoff_block signoff_eco release release_block release_eco
 
 scan_sim:
 	bash $(CEQ_ROOT)/scripts/scan_shift_sim.sh $(SCAN_ODB)
