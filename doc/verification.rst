@@ -161,6 +161,17 @@ script                         checks
 ``scripts/check_floorplan.py`` utilization, aspect, pin sides, macro orientation, chains, layers
 ``scripts/path_excerpts.py``   worst setup and hold path per mode and corner from sign-off's
                                timing reports, for the run records; refuses a missing or cut report
+``scripts/eco_checks.py``      no banned cell in the ECO database; at most 5% of the instances
+                               added, removed, resized or moved against the signed-off database,
+                               the replaced banned cells aside; every macro with the same master,
+                               place and orientation; banned cells by the stage that made them
+``scripts/kit_update.py``      writes the updated kit's views and refuses an input that lacks a
+                               banned cell or a Metal1 to Metal5 rules section
+``scripts/views.tcl``          writes the hand-off views and refuses a missing database or SPEF
+``tb/ceq_tb_internal.sv``      checks inside the block that sign-off cannot run (SRAM read enable,
+                               interpolator valid tags, correlator accumulators, band builder clock),
+                               built by ``make bench_internal``
 =============================  ==================================================================
 
-Each is seen to fail on a bad input through its ``_bad`` make target.
+Each is seen to fail on a bad input through its ``_bad`` make target, as is ``make layout_picture``.
+``banned_by_stage`` and ``unit_size`` are counts for the documents and have no bad case.

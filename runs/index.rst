@@ -15,10 +15,14 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 005    run4_fix, frozen RTL         fix         +1.354    +2.346     0        +0.034    0      0           57,464  1.206
 006    run4_fix2, slow-net buffers  fix         +1.351    +2.346     0        +0.034    0      0           57,464  1.206
 007    run4_fix3, SRAM clocks       fix         +1.355    +2.346     0        +0.032    0      0           57,464  1.206
+008    clean run at 66437bf         fix         +1.355    --         0        +0.032    0      0           57,464  1.206
+009    ECO try 1, clk root buffer   ECO         +1.174    --         0        -0.221    0      0           57,464  1.219
+010    ECO try 2, root resizing     ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
-:doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`. Run 003 was timed with sign-off's parasitics but not signed off in full.
+:doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`,
+:doc:`006_clean_signoff_one_commit`, :doc:`007_kit_update_eco`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
 Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 to 007 are
@@ -26,3 +30,7 @@ sign-off's figures of full runs (clk setup at slow, hold at fast, both modes); t
 fix stage's own estimate, and cells are those of synthesis without ABC buffers, area the sign-off's
 cell area. Runs 006 and 007 ended in SIGNOFF PASS; 007, with the own clock report passing too, is the signed-off design. In run 005 the design failed only electrical (three slew misses); its
 other failures were pending rows of run1 under which nothing failed any more.
+Run 008 is ``make signoff`` from a fresh clone of one commit and equals run 007 netlist for netlist. Runs
+009 and 010 are ECOs of run 007's database on the updated kit, timed by sign-off with the updated views
+(hold at slow for 009, where it failed worst, and at fast for 010); 010 ended in SIGNOFF PASS for
+``ceq_eco``.

@@ -7,70 +7,79 @@ four decision-directed passes of intercarrier-interference cancellation over the
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Layout of run4_fix3](runs/run4_layout.png)
+![Layout of the clean run at 66437bf, cells coloured by unit](runs/clean_66437bf_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
-macros in the west strip. The lane logic fills the channel between the rows. The picture is run4_fix3,
-the routed design after the fix stage, drawn by `scripts/layout_picture.py` from its GDS.
+macros in the west strip. The lane and band builder logic fills the channel between the rows. The
+picture is the signed-off database of the clean run at commit 66437bf, drawn by `make layout_picture`
+with the standard cells coloured by unit and the power grid left out.
 
 ## Targets and results
 
-Figures are from the full sign-off run of run4_fix3 (`make final` at commit 77645b3, fix stage at
-commit 108afd1, recorded in `runs/005_frozen_rtl_full_signoff.rst` and `runs/signoff.csv`) unless the
-row names another run. That run ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable, the last since `--record` wrote `runs/signoff.csv` instead of comparing with it). The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and the density rules were not checked; both are printed as notes on every run. `signoff/pending` is empty, and the project's own checks pass on the same database.
+The block column is the clean `make signoff` of commit 66437bf (`runs/006_clean_signoff_one_commit.rst`,
+SIGNOFF PASS for `ceq`, 29 passed). The ECO column is the kit-update ECO of that database on the updated
+kit, made by the scripts of commit 1b0da81 (`runs/007_kit_update_eco.rst`, try 2, SIGNOFF PASS for
+`ceq_eco`, 30 passed). Both ran with `signoff/pending` empty. In both, the kit's extra DRC rules were not
+run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and density was not checked.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup WNS +1.355 ns at slow (func; shift +17.586 ns) | met |
-| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included in the row above | met |
-| hold | 50 ps uncertainty, every corner | hold WNS +0.032 ns at fast, both modes | met |
-| scan shift | 25 MHz, eight chains, full scan | shift mode met; 8 chains of 924 flops with 3 lockup latches, flushed by `scripts/scan_shift_sim.sh` | met |
-| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sign-off sdc and constrained checks pass | met |
-| outline | 1.25:1, 56% starting utilization | die 3088.76 x 2469.32 um (1.251:1), 56.0% at the floorplan (run1), 57.0% placed (run4) | met |
-| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes on run4 | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off routing check passes with top layer Metal5 and supply TopMetal1 | met |
-| static IR drop | within 3% per rail | sign-off ir passes (fed at the TopMetal1 block pins) | met |
-| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow for all ten SRAMs (`scripts/clock_report.tcl`; run4_fix2 had two at 0.383 and 0.209) | met |
-| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow, -0.019 ns at fast (`scripts/clock_report.tcl`; run4_fix2 0.108) | met |
-| hold buffers | under 10% of standard-cell area | 1.40% (16,689 um2 of 1,189,388 um2, `scripts/hold_area.tcl`) | met |
-| frame time | 50,000 cycles per frame | frame_cycles 37,910 (testbench workload run) | met |
-| cells | about 31,000 planned, ceiling 62,000 | 57,464 logic cells after synthesis (118,359 with the ABC buffers that the floorplan removes) | within the ceiling, over the plan |
-| power | (reported) | 37.12 mW on the workload at the typical corner | reported |
-| DRC, LVS | no marker, no waiver | DRC 3 of 3 items (main, back-end and well decks; extra rules not run, density not checked), LVS 11 of 11 | met, extra rules not run |
-
+| target | specification | block, kit as signed off | ECO, updated kit | status |
+|---|---|---|---|---|
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | met |
+| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | met |
+| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | met |
+| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | met |
+| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | met |
+| outline | die_area_um2 at most 7,627,200 (goal) | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | met |
+| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | met |
+| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | met |
+| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | met |
+| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | met, see below |
+| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | met |
+| banned cells | none after the ECO | 5,909 sg13g2_buf_1 | 0 | met |
+| ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | met |
+| frame time | 50,000 cycles per frame | 37,910 (testbench workload run) | the same RTL | met |
+| cells | about 31,000 planned, ceiling 62,000 | 57,464 after synthesis | unchanged | within the ceiling |
+| power | (reported) | 37.12 mW, workload, typical | 37.72 mW | reported |
+| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met, extra rules not run |
 
 ## Status
 
-RTL freeze is declared at commit 6c93e28. From there on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message; none has been made since. The outline is fixed
-with it: die 3088.76 x 2469.32 um (7,627,137 um2), core 3053.76 x 2434.32 um inside a 17.5 um margin,
-56.0% utilization at the floorplan (cells 1,014,934 um2 with scan flops, macros 3,147,756 um2).
+RTL freeze is declared at commit 6c93e28, and no RTL change has been made since. The outline is fixed
+with it: die 3088.76 x 2469.32 um, core 3053.76 x 2434.32 um, 56.0% at the floorplan, and it now stands
+as a goal of the locked limits.
 
-The routed design passes the project's sign-off: run4_fix3, built by `make final` at commit 77645b3
-and the fix stage at commit 108afd1, ended in SIGNOFF PASS with `signoff/pending` empty
-(`runs/run4_fix3_signoff.txt`). At commit 108afd1 `make` (target `design`) runs the same steps with 8
-threads into the variant `lanes1_fix`; run4 and run4_fix3 are the variant names under which they were
-run. The earlier variant run4_fix2 (fix stage at 8eff7e4) also ended in SIGNOFF PASS, but missed two
-of the project's own clock figures.
+Closed: the block signs off from a clean checkout at one commit (run 008, `make signoff` of 66437bf in
+161 minutes at 8 threads, the own checks passing on the same database), and it repeats the earlier
+run4_fix3 netlist for netlist. The kit-update ECO signs off on the updated kit (run 010) within 0.112%
+of changed instances. The four mutant survivors each have a check that fires on them (`make
+bench_internal_bad`); sign-off cannot run checks inside the block, so its mutant score stays 29 of 30
+and 17 of 20. The two-lane configuration passes the workload and boundary cases against the model
+(`make bench_lanes2`, in CI), which closes the first review's lane-boundary row. The hand-off views
+build from `make views` and `make eco_views` (see the integration document).
 
-The own checks on run4_fix3 (`runs/005_frozen_rtl_full_signoff.rst`): scan chains PASS (8 chains of
-924 flops, 3 lockup latches, traced and flushed), hold buffers PASS (1.40%), clock report PASS at slow
-and fast (SRAM leads 0.624 to 0.952 ns, `aclk` 0.096 ns behind `clk` at slow, which leaves 4 ps to the
-limit), and, on run4's synthesized netlist and placed database, which the fix stage does not change,
-the four-state reset simulation PASS and the floorplan check PASS (57.0% placed, 0 misses). Insertion
-delay at slow: `clk` 1.891 to 3.003 ns (mean 2.843), `aclk` 2.904 to 2.974 ns.
+Open: the release run, `make signoff` and then `make release` from a clean checkout of commit 097306c,
+which signs off both levels again with the release bars; its record follows when it has ended.
 
-Other limits of what was run: the `rtl` check rests 475 of its 25,453 compare points on 20,000 random
-cycles rather than a proof; the IR drop is fed at every TopMetal1 block pin, not at the chip's bumps;
-the lane-boundary finding of the first review cannot arise with one lane, and the two-lane RTL is not
-tested by the bench; 57,464 cells are within the ceiling but over the planned 31,000. The clock tree
-stage can leave an SRAM clock on the last tree net it tried (response RAM 2 at -0.087 ns in run4), which
-the fix stage then corrects; it corrects short leads only.
+Limits of what was run and known weaknesses:
 
-The landing checks (`make ci`) took 22 minutes in a dry run of `.ci/run` from a fresh clone of commit
-a4aea73 with an empty HOME (`ci: 11 passed, 0 failed`): sign-off's function checks with coverage and
-mutants (2.4), synthesis to placement with the floorplan check (16.5), the early sign-off run on the
-placed database (0.7), the reset and scan checks (2.3) and the model and bad-input checks.
+- The `aclk` balance of the block passes the clock report by 4 ps, and sign-off's derated mean
+  arrivals put it 0.7 ps over 0.1 ns. The ECO holds sign-off's figure as a goal and ends at 0.058 ns.
+- The flow places and routes with the kit's Liberty (revision 0.1.4) while sign-off times with the flow
+  platform's copy (0.1.3). On the start database their views of hold at fast differed by 43 ps. The
+  ECO works with the platform's copy.
+- The `rtl` check rests 475 of its 25,453 compare points on random cycles rather than a proof (628 for
+  the ECO).
+- The IR drop is fed at every TopMetal1 block pin, not at the chip's bumps.
+- The ECO has no replacement written for `sg13g2_mux4_1` or the small delay cells, since the signed-off
+  database holds none. It stops if one appears.
+- The clock tree stage can leave an SRAM clock on the last tree net it tried, which the fix stage then
+  corrects; it corrects short leads only.
+- 57,464 cells are within the ceiling but over the planned 31,000; the size table by unit is in the
+  plan.
+
+The landing checks (`make ci`) ran in 22 minutes on commit a4aea73. They now also run the two-lane
+bench, the checks inside the block with their mutants, and the kit update's bad case.
 
 ## Layout of the repository
 
@@ -100,8 +109,13 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 with numpy runs the mode
 | `make ci` | the landing checks that `.ci/run` runs, ending in one `N passed, N failed` line |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make final` | the whole flow to GDS |
-| `make design` (default) | the flow to GDS, then the scripted ECO fix stage into `lanes1_fix` |
-| `make signoff` | `make design`, then `signoff run signoff/ceq.toml --record` and the own checks |
+| `make design` (default) | the flow to GDS, then the scripted fix stage into `lanes1_fix` |
+| `make kit_update` | the updated kit's views under `build/kit` |
+| `make eco` | the kit-update ECO of `lanes1_fix` into `lanes1_eco` |
+| `make signoff` | `make design` and `make eco`, then `signoff run --record` for `ceq` and `ceq_eco`, each with its own checks |
+| `make release` | after `make signoff`: both levels under `--release`, then `make views eco_views` |
+| `make views`, `make eco_views` | hand-off views under `build/views` |
+| `make bench_lanes2`, `make bench_internal` | the two-lane bench and the checks inside the block |
 | `make vectors` | regenerate `tests/cases` from the model |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that a fresh clone builds from
