@@ -158,10 +158,12 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each Liberty model is written by ``write_timing_model`` in an openroad session that loads only its own
-corner. The session reads the kit's standard cell Liberty of the corner and the two SRAM Liberty files
-named in ``flow/config.mk`` (the SRAMs' -55 C files at the fast corner), the functional SDC and the
-corner's sign-off SPEF, and every net with a load is checked to be annotated. The 610
-drivers without a load (the clock tree's dummy loads, unused SRAM output buffers and the unused AXI
+corner. The session reads the standard-cell Liberty of the corner, the two SRAM Liberty files named in
+``flow/config.mk`` (the SRAMs' -55 C files at the fast corner), the functional SDC and the corner's
+sign-off SPEF, and every net with a load is checked to be annotated. The block's models take the kit's
+standard-cell Liberty (revision 0.1.4), as the flow does, while sign-off timed the block with the flow
+platform's copy (revision 0.1.3). The ECO's models take the updated copy of the platform's files. The
+610 drivers without a load (the clock tree's dummy loads, unused SRAM output buffers and the unused AXI
 address and protection inputs) have no wire and are not annotated. The model's copy of the SDC drops
 ``set_driving_cell``, because the chip's own driver is timed into the model's input pins.
 
