@@ -78,8 +78,11 @@ Limits of what was run and known weaknesses:
 - 57,464 cells are within the ceiling but over the planned 31,000; the size table by unit is in the
   plan.
 
-The landing checks (`make ci`) ran in 22 minutes on commit a4aea73. They now also run the two-lane
-bench, the checks inside the block with their mutants, and the kit update's bad case.
+The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 0f2b45f
+with an empty HOME: `ci: 16 passed, 0 failed` in 30.5 minutes, on a machine busy with two flow runs
+(22 minutes for the 11 earlier steps on an idle one). Besides sign-off's function checks, the flow to
+placement with the floorplan and early checks, and the reset and scan checks, they run the two-lane bench,
+the checks inside the block with their mutants, and the kit update's bad case.
 
 ## Layout of the repository
 
