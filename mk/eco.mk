@@ -19,7 +19,8 @@ eco_parasitics: kit_update
 		--out $(ECO_WORK)/start_signoff
 	ls $(ECO_WORK)/start_signoff/parasitics/{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef
 
-# The ECO writes 6_1_fill.odb of its own variant, where the flow's report and stream steps then run
+# The ECO writes 6_1_fill.odb of its own variant, where the flow's report and stream steps then run. They run
+# one after the other: under make signoff's -j 2, a single call ran both at once and the stream step found no DEF.
 eco: eco_parasitics
 	$(ECO_ORFS) clean_all
 	mkdir -p $(ECO_RESULTS)
@@ -28,4 +29,5 @@ eco: eco_parasitics
 	CEQ_ECO_INPUT=$(ECO_START_RESULTS)/6_final.odb CEQ_ECO_SPEF=$(ECO_WORK)/start_signoff/parasitics \
 		CEQ_KIT_SETRC=$(KIT_SETRC) CEQ_KIT_BANNED="$(KIT_BANNED)" \
 		$(ECO_ORFS) RUN_SCRIPT=$(CEQ_ROOT)/flow/eco_kit.tcl RUN_LOG_NAME_STEM=8_eco run
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
