@@ -58,8 +58,14 @@ and 17 of 20. The two-lane configuration passes the workload and boundary cases 
 (`make bench_lanes2`, in CI), which closes the first review's lane-boundary row. The hand-off views
 build from `make views` and `make eco_views` (see the integration document).
 
-Open: the release run, `make signoff` and then `make release` from a clean checkout of commit 097306c,
-which signs off both levels again with the release bars; its record follows when it has ended.
+Open: release 1.0 is not made. The release run from a clean checkout of commit 097306c
+(`runs/008_release_run_097306c.rst`) signed the block off again with its own checks passing, but its
+ECO branch stopped in the flow's stream step, because `make signoff`'s `-j 2` reached the flow's make
+(fixed in 5197f3e). Completed by hand in that build, the ECO signed off (SIGNOFF PASS for `ceq_eco`, 30
+passed, every figure equal to run 010's, own checks passing) and the block passed under `--release`
+(SIGNOFF PASS for `ceq`, 30 passed). The ECO's `--release` run and one `make signoff` and `make release`
+from a clean checkout of a later commit are still to run, and until then this README names no release
+commit.
 
 Limits of what was run and known weaknesses:
 
