@@ -91,8 +91,8 @@ checks inside the block     12 of 12 runs pass, and the four mutants fail
 The last two rows come from ``make bench_lanes2`` and ``make bench_internal bench_internal_bad`` on the
 working tree of commit 66437bf.
 
-Four mutants of sign-off's draw survive, because none of them changes a port. We applied each to a
-copy of the RTL (the diffs are in ``tb/mutants``) and all twelve runs still passed.
+Four mutants of sign-off's draw survive, because none of them changes a port. Each was applied to a
+copy of the RTL (the diffs are in ``tests/cases/mutants``), and all twelve runs still passed.
 
 - 13 holds the read enable of lane 0's first weight RAM high during writes, so the macro writes through
   to its read register. The passes read the weight RAM only after band building has ended, since a
