@@ -19,11 +19,13 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 009    ECO try 1, clk root buffer   ECO         +1.174    --         0        -0.221    0      0           57,464  1.219
 010    ECO try 2, root resizing     ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
 011    release run at 097306c       ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
+012    release run at 73df722       ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
 :doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`,
-:doc:`006_clean_signoff_one_commit`, :doc:`007_kit_update_eco`, :doc:`008_release_run_097306c`. Run 003 was timed with sign-off's parasitics but not signed off in full.
+:doc:`006_clean_signoff_one_commit`, :doc:`007_kit_update_eco`, :doc:`008_release_run_097306c`,
+:doc:`009_release_run_73df722`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
 Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 to 007 are
@@ -37,3 +39,5 @@ Run 008 is ``make signoff`` from a fresh clone of one commit and equals run 007 
 ``ceq_eco``. Run 011 rebuilt both levels from a clean
 checkout of 097306c: the block passed within ``make signoff`` and again under ``--release``, and the ECO,
 whose stream step and sign-off were completed by hand, passed with the figures of run 010.
+Run 012 is ``make signoff`` from a fresh clone of 73df722: both levels signed off with the figures of
+runs 008 and 010, the own checks passing, and the block passed again under ``--release``.

@@ -16,11 +16,14 @@ with the standard cells coloured by unit and the power grid left out.
 
 ## Targets and results
 
-The block column is the clean `make signoff` of commit 66437bf (`runs/006_clean_signoff_one_commit.rst`,
-SIGNOFF PASS for `ceq`, 29 passed). The ECO column is the kit-update ECO of that database on the updated
-kit, made by the scripts of commit 1b0da81 (`runs/007_kit_update_eco.rst`, try 2, SIGNOFF PASS for
-`ceq_eco`, 30 passed). Both ran with `signoff/pending` empty. In both, the kit's extra DRC rules were not
-run (`[decks] extra_rules = false`, as at a release of over 10,000 cells) and density was not checked.
+Both columns are its clean `make signoff` from a fresh
+clone (`runs/009_release_run_73df722.rst`): SIGNOFF PASS for `ceq` (29 passed) and for `ceq_eco` (30
+passed), every own check passing on both databases; the block passed again under `--release`, and the ECO's
+`--release` run had not ended when this was written.
+Every recorded figure equals those of the clean run of 66437bf (`runs/006_clean_signoff_one_commit.rst`)
+and of the ECO's try 2 (`runs/007_kit_update_eco.rst`). Both ran with `signoff/pending` empty. In both,
+the kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000
+cells) and density was not checked.
 
 | target | specification | block, kit as signed off | ECO, updated kit | status |
 |---|---|---|---|---|
@@ -49,23 +52,17 @@ RTL freeze is declared at commit 6c93e28, and no RTL change has been made since.
 with it: die 3088.76 x 2469.32 um, core 3053.76 x 2434.32 um, 56.0% at the floorplan, and it now stands
 as a goal of the locked limits.
 
-Closed: the block signs off from a clean checkout at one commit (run 008, `make signoff` of 66437bf in
-161 minutes at 8 threads, the own checks passing on the same database), and it repeats the earlier
-run4_fix3 netlist for netlist. The kit-update ECO signs off on the updated kit (run 010) within 0.112%
-of changed instances. The four mutant survivors each have a check that fires on them (`make
-bench_internal_bad`); sign-off cannot run checks inside the block, so its mutant score stays 29 of 30
-and 17 of 20. The two-lane configuration passes the workload and boundary cases against the model
-(`make bench_lanes2`, in CI), which closes the first review's lane-boundary row. The hand-off views
-build from `make views` and `make eco_views` (see the integration document).
+Closed: one `make signoff` from a fresh clone of commit 73df722 built the block and the kit-update ECO
+and signed both off, with the own checks passing on both databases; the block passed again under
+`--release`, and the views of both built (`runs/009_release_run_73df722.rst`). The block's recorded figures repeat those of the earlier clean
+runs (record 006 and the build of 097306c in record 008), and the ECO changes 0.112% of the instances.
+The four mutant survivors each have a check that fires on them (`make bench_internal_bad`); sign-off
+cannot run checks inside the block, so its mutant score stays 29 of 30 and 17 of 20. The two-lane
+configuration passes the workload and boundary cases against the model (`make bench_lanes2`, in CI),
+which closes the first review's lane-boundary row. The hand-off views are described in the integration
+document.
 
-Open: release 1.0 is not made. The release run from a clean checkout of commit 097306c
-(`runs/008_release_run_097306c.rst`) signed the block off again with its own checks passing, but its
-ECO branch stopped in the flow's stream step, because `make signoff`'s `-j 2` reached the flow's make
-(fixed in 5197f3e). Completed by hand in that build, the ECO signed off (SIGNOFF PASS for `ceq_eco`, 30
-passed, every figure equal to run 010's, own checks passing) and the block passed under `--release`
-(SIGNOFF PASS for `ceq`, 30 passed). The ECO's `--release` run and one `make signoff` and `make release`
-from a clean checkout of a later commit are still to run, and until then this README names no release
-commit.
+Open: release 1.0 waits on the ECO's `--release` run; the weaknesses below stand.
 
 Limits of what was run and known weaknesses:
 
@@ -74,8 +71,8 @@ Limits of what was run and known weaknesses:
 - The flow places and routes with the kit's Liberty (revision 0.1.4) while sign-off times with the flow
   platform's copy (0.1.3). On the start database their views of hold at fast differed by 43 ps. The
   ECO works with the platform's copy.
-- The `rtl` check rests 475 of its 25,453 compare points on random cycles rather than a proof (628 for
-  the ECO).
+- The `rtl` check rests 628 of its 25,453 compare points on random cycles rather than a proof, in
+  each of the release run's four sign-off runs (475 in the block's earlier runs).
 - The IR drop is fed at every TopMetal1 block pin, not at the chip's bumps.
 - The ECO has no replacement written for `sg13g2_mux4_1` or the small delay cells, since the signed-off
   database holds none. It stops if one appears.
@@ -84,11 +81,12 @@ Limits of what was run and known weaknesses:
 - 57,464 cells are within the ceiling but over the planned 31,000; the size table by unit is in the
   plan.
 
-The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 0f2b45f
-with an empty HOME: `ci: 16 passed, 0 failed` in 30.5 minutes, on a machine busy with two flow runs
-(22 minutes for the 11 earlier steps on an idle one). Besides sign-off's function checks, the flow to
-placement with the floorplan and early checks, and the reset and scan checks, they run the two-lane bench,
-the checks inside the block with their mutants, and the kit update's bad case.
+The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 73df722
+with an empty HOME: `ci: 16 passed, 0 failed` in 43 minutes, beside the release run's flow (30.5
+minutes for commit 0f2b45f beside two flow runs, 22 minutes for the 11 earlier steps on an idle
+machine). Besides sign-off's function checks, the flow to placement with the floorplan and early
+checks, and the reset and scan checks, they run the two-lane bench, the checks inside the block with
+their mutants, and the kit update's bad case.
 
 ## Layout of the repository
 
