@@ -16,7 +16,7 @@ with the standard cells coloured by unit and the power grid left out.
 
 ## Targets and results
 
-Both columns are its clean `make signoff` from a fresh
+Both columns are the clean `make signoff` of commit 73df722 from a fresh
 clone (`runs/009_release_run_73df722.rst`): SIGNOFF PASS for `ceq` (29 passed) and for `ceq_eco` (30
 passed), every own check passing on both databases; the block passed again under `--release`, and the ECO's
 `--release` run had not ended when this was written.
