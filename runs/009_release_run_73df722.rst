@@ -3,7 +3,7 @@ Release run from a clean checkout of 73df722
 
 A fresh clone of commit 73df722 with ``build/`` linked to an empty folder ran ``make signoff`` at 8
 threads, starting at 12:59. For the first 43 minutes a dry run of ``.ci/run`` from another clone of the
-same commit ran beside it. Release 1.0 waits on the ECO's ``--release`` run.
+same commit ran beside it. This is release 1.0.
 
 make signoff
 ------------
@@ -68,13 +68,15 @@ the ECO's branch, after the block's sign-off and before its own checks ended, si
 sign-off output), ``make views`` at 17:34, and, once the ECO's sign-off had ended, ``make eco_views`` at
 17:50 and ``make release_eco`` with 11 threads from 17:53.
 
-``runs/release_73df722_block_release.txt``::
+``runs/release_73df722_block_release.txt`` and ``runs/release_73df722_eco_release.txt``::
 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS ceq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The ECO's ``--release`` run had passed 27 checks and was in ``lvs`` and ``drc`` when this record was
-written; its verdict is not part of this record.
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ceq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The views of both databases built: GDS, the LEF abstract, the Verilog netlist with and without
 supplies, Liberty models and SPEF at the three corners, the SDC of both modes and the pin order, each

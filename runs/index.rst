@@ -19,7 +19,7 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 009    ECO try 1, clk root buffer   ECO         +1.174    --         0        -0.221    0      0           57,464  1.219
 010    ECO try 2, root resizing     ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
 011    release run at 097306c       ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
-012    release run at 73df722       ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
+012    release 1.0 at 73df722       ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
@@ -39,5 +39,5 @@ Run 008 is ``make signoff`` from a fresh clone of one commit and equals run 007 
 ``ceq_eco``. Run 011 rebuilt both levels from a clean
 checkout of 097306c: the block passed within ``make signoff`` and again under ``--release``, and the ECO,
 whose stream step and sign-off were completed by hand, passed with the figures of run 010.
-Run 012 is ``make signoff`` from a fresh clone of 73df722: both levels signed off with the figures of
-runs 008 and 010, the own checks passing, and the block passed again under ``--release``.
+Run 012 is release 1.0: ``make signoff`` from a fresh clone of 73df722 signed off both levels with the
+figures of runs 008 and 010, the own checks passing, and both passed again under ``--release``.

@@ -16,10 +16,9 @@ with the standard cells coloured by unit and the power grid left out.
 
 ## Targets and results
 
-Both columns are the clean `make signoff` of commit 73df722 from a fresh
+Release 1.0 is commit 73df722 (tag `v1.0`). Both columns are its clean `make signoff` from a fresh
 clone (`runs/009_release_run_73df722.rst`): SIGNOFF PASS for `ceq` (29 passed) and for `ceq_eco` (30
-passed), every own check passing on both databases; the block passed again under `--release`, and the ECO's
-`--release` run had not ended when this was written.
+passed), every own check passing on both databases, and both levels passing again under `--release`.
 Every recorded figure equals those of the clean run of 66437bf (`runs/006_clean_signoff_one_commit.rst`)
 and of the ECO's try 2 (`runs/007_kit_update_eco.rst`). Both ran with `signoff/pending` empty. In both,
 the kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000
@@ -52,9 +51,10 @@ RTL freeze is declared at commit 6c93e28, and no RTL change has been made since.
 with it: die 3088.76 x 2469.32 um, core 3053.76 x 2434.32 um, 56.0% at the floorplan, and it now stands
 as a goal of the locked limits.
 
-Closed: one `make signoff` from a fresh clone of commit 73df722 built the block and the kit-update ECO
-and signed both off, with the own checks passing on both databases; the block passed again under
-`--release`, and the views of both built (`runs/009_release_run_73df722.rst`). The block's recorded figures repeat those of the earlier clean
+Closed: release 1.0 is made at commit 73df722. One `make signoff` from a fresh clone of it built the
+block and the kit-update ECO and signed both off, with the own checks passing on both databases; the
+parts of `make release` then passed both levels under `--release` and built the hand-off views of both
+(`runs/009_release_run_73df722.rst`). The block's recorded figures repeat those of the earlier clean
 runs (record 006 and the build of 097306c in record 008), and the ECO changes 0.112% of the instances.
 The four mutant survivors each have a check that fires on them (`make bench_internal_bad`); sign-off
 cannot run checks inside the block, so its mutant score stays 29 of 30 and 17 of 20. The two-lane
@@ -62,7 +62,7 @@ configuration passes the workload and boundary cases against the model (`make be
 which closes the first review's lane-boundary row. The hand-off views are described in the integration
 document.
 
-Open: release 1.0 waits on the ECO's `--release` run; the weaknesses below stand.
+Open: nothing of the specification's targets; the weaknesses below stand.
 
 Limits of what was run and known weaknesses:
 
