@@ -26,12 +26,13 @@ model_check_bad:
 	$(PYTHON) model/check_model.py --perturb slicer; test $$? -eq 1
 
 # Checks run on every landing
-ci_function:
+# Sign-off loads the updated kit's Liberty and rules for its corners, so each run needs build/kit first.
+ci_function: kit_update
 	$(SIGNOFF) run signoff/ceq.toml --only lock,design,bench,coverage,mutants
 
 ci_flow: place check_floorplan
 
-ci_early:
+ci_early: kit_update
 	$(SIGNOFF) run signoff/ceq.toml --early $(FLOW_RESULTS)/3_place.odb
 
 ci:
@@ -42,32 +43,36 @@ design:
 	$(MAKE) final
 	$(MAKE) fix
 
-# Full sign-off from a clean checkout: the block and its kit-update ECO, each followed by its own checks. The
-# ECO starts from the block's database and runs beside the block's sign-off. Both runs renew runs/signoff.csv.
+# Full sign-off from a clean checkout: the block on the updated kit, then its own checks. The run renews
+# runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 signoff: design
-	$(MAKE) --no-print-directory -k -j 2 signoff_block signoff_eco
+	$(MAKE) --no-print-directory signoff_block
 
 signoff_block:
 	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --record; status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
+# Kit-update ECO of release 1.0
+# These targets serve release 1.0 only, whose routed database the ECO changed (tag v1.0). They stay out of
+# signoff, release and CI, because release 1.1 is built from the RTL on the updated kit.
 signoff_eco: eco
 	$(SIGNOFF) run signoff/ceq_eco.toml -D variant=$(ECO_VARIANT) -D start=$(FIX_VARIANT) -j $(SIGNOFF_CORES) \
 		--record; status=$$?; \
 	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	exit $$status
 
-# After make signoff: both levels under the release bars, compared with the figures just recorded, then the
-# hand-off views of both databases
+# After make signoff: the block under the release bars, compared with the figures just recorded, then its
+# hand-off views
 release:
-	$(MAKE) --no-print-directory -k -j 2 release_block release_eco
-	$(MAKE) --no-print-directory views eco_views
+	$(MAKE) --no-print-directory release_block
+	$(MAKE) --no-print-directory views
 
 release_block:
 	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --release
 
+# Release 1.0 only, like signoff_eco
 release_eco:
 	$(SIGNOFF) run signoff/ceq_eco.toml -D variant=$(ECO_VARIANT) -D start=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --release
 
@@ -75,11 +80,12 @@ release_eco:
 SCAN_ODB ?= $(FIX_RESULTS)/6_final.odb
 CLOCK_ODB ?= $(FIX_RESULTS)/6_final.odb
 HOLD_ODB ?= $(FIX_RESULTS)/6_final.odb
+BANNED_ODB ?= $(FIX_RESULTS)/6_final.odb
 CHECKS = $(CEQ_ROOT)/build/checks
 OPENROAD = openroad -no_init -no_splash
 
-.PHONY: scan_sim scan_sim_placed scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad own_checks \
-	eco_own_checks signoff_block signoff_eco release release_block release_eco
+.PHONY: scan_sim scan_sim_placed scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad \
+	banned_cells banned_cells_bad own_checks eco_own_checks signoff_block signoff_eco release release_block release_eco
 
 scan_sim:
 	bash $(CEQ_ROOT)/scripts/scan_shift_sim.sh $(SCAN_ODB)
@@ -96,12 +102,15 @@ scan_sim_bad:
 	    || ! grep -q "^SCAN-SIM FAIL" $(CHECKS)/scan_sim_bad.log; then \
 	  echo "expected the cut chain to be refused by trace and simulation, got exit $$status"; exit 1; fi
 
+# Cells and layer RC of the updated kit, as the flow reads them
+CLOCK_REPORT_KIT = CLOCK_REPORT_CELL_LIBS=$(KIT_DIR)/lib CLOCK_REPORT_SETRC=$(KIT_SETRC) CLOCK_REPORT_RCX=$(KIT_RCX)
+
 clock_report:
-	CLOCK_REPORT_ODB=$(CLOCK_ODB) $(OPENROAD) -threads 4 -exit $(CEQ_ROOT)/scripts/clock_report.tcl
+	CLOCK_REPORT_ODB=$(CLOCK_ODB) $(CLOCK_REPORT_KIT) $(OPENROAD) -threads 4 -exit $(CEQ_ROOT)/scripts/clock_report.tcl
 
 clock_report_bad:
 	mkdir -p $(CHECKS)
-	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_REPORT_CORNERS=slow \
+	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_REPORT_CORNERS=slow $(CLOCK_REPORT_KIT) \
 	  $(OPENROAD) -threads 4 -exit $(CEQ_ROOT)/scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log; \
 	status=$$?; cat $(CHECKS)/clock_report_bad.log; \
 	if [ $$status -ne 1 ] || ! grep -q "the database is from before CTS" $(CHECKS)/clock_report_bad.log; then \
@@ -125,10 +134,27 @@ reset_x:
 reset_x_bad:
 	bash $(CEQ_ROOT)/scripts/reset_x_sim.sh --skip-reset $(FLOW_RESULTS)/1_2_yosys.v; test $$? -eq 1
 
-own_checks: scan_sim clock_report hold_area reset_x check_floorplan
+# Cells that the updated kit bans
+BANNED_CHECK = $(OPENROAD) -threads 1 -python $(CEQ_ROOT)/scripts/eco_checks.py banned
 
-# On the ECO database, with the updated kit's views. The four-state reset simulation and the floorplan check read the
-# synthesized netlist and the placed database, which the ECO leaves as they are.
+banned_cells:
+	$(BANNED_CHECK) $(BANNED_ODB)
+
+# A copy of the database with one buffer made a sg13g2_buf_1 must be refused
+banned_cells_bad:
+	mkdir -p $(CHECKS)
+	$(OPENROAD) -threads 1 -python $(CEQ_ROOT)/tests/cases/eco_checks/make_bad_eco.py banned $(BANNED_ODB) \
+	  $(CHECKS)/banned_bad.odb
+	$(BANNED_CHECK) $(CHECKS)/banned_bad.odb > $(CHECKS)/banned_cells_bad.log; \
+	status=$$?; cat $(CHECKS)/banned_cells_bad.log; rm -f $(CHECKS)/banned_bad.odb; \
+	if [ $$status -ne 1 ] || ! grep -q "^BANNED-CELLS FAIL 1 banned instances .*sg13g2_buf_1 1)" \
+	    $(CHECKS)/banned_cells_bad.log; then \
+	  echo "expected the copy with one sg13g2_buf_1 to be refused, got exit $$status"; exit 1; fi
+
+own_checks: scan_sim clock_report hold_area reset_x check_floorplan banned_cells
+
+# On the ECO database of release 1.0, with the updated kit's views. The four-state reset simulation and the
+# floorplan check read the synthesized netlist and the placed database, which the ECO leaves as they are.
 eco_own_checks:
 	status=0; \
 	$(MAKE) --no-print-directory scan_sim SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -137,7 +163,7 @@ eco_own_checks:
 		CLOCK_REPORT_OUT=$(CHECKS)/clock_eco \
 		$(MAKE) --no-print-directory clock_report CLOCK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory hold_area HOLD_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory banned_cells || status=1; \
+	$(MAKE) --no-print-directory banned_cells BANNED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory eco_changes || status=1; \
 	exit $$status
 

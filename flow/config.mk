@@ -2,6 +2,7 @@
 
 CEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CEQ_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CEQ_KIT_UPDATE := $(CEQ_ROOT)/build/kit
 
 # Design
 export PLATFORM = ihp-sg13g2
@@ -28,14 +29,18 @@ export GDS_FILES = $(CEQ_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                    $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/gds/$(m).gds)
 
 # Corners
+# Standard cells and layer RC come from the updated kit's run-time copy (make kit_update), the SRAMs from the kit.
+# The flow's detailed placement step sources the platform's setRC.tcl again after loading, so the metrics of that
+# one step are estimated with the old capacitance. Every later step loads the copy.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(CEQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(CEQ_KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(CEQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(CEQ_KIT_UPDATE)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES = $(CEQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIB_FILES = $(CEQ_KIT_UPDATE)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach m,$(CEQ_MACROS),$(CEQ_KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(CEQ_KIT_UPDATE)/setRC.tcl
 
 # Synthesis
 # Flat with Booth multipliers. Any value of SYNTH_OPERATIONS_ARGS displaces the flow's Kogge-Stone carry map, and

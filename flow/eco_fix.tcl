@@ -12,7 +12,7 @@ foreach corner $corners {
   }
 }
 read_db $::env(CEQ_FIX_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
 # Parasitics
@@ -114,8 +114,9 @@ global_route -start_incremental
 # aclk against clk
 # The delay cells that balanced the two roots after the tree may each take another size from the ladder. Each round
 # tries every such swap, keeps the one that brings the mean latencies at slow closest, and stops within the limit.
+# The updated kit bans the two smaller delay cells and sg13g2_buf_1, so they are not on the ladder.
 set balance_limit 0.08
-set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set ladder {sg13g2_dlygate4sd3_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set balance_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^a?clk_balance_} [$inst getName]] && [[$inst getMaster] getName] in $ladder} {
@@ -271,7 +272,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 
 # Hold
-# Endpoints that repair_timing leaves short of its margin get a delay cell ahead of the endpoint.
+# Endpoints that repair_timing leaves short of its margin get a delay cell ahead of the endpoint, the smallest one
+# that the updated kit allows.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set delay_index 0
 for {set round 0} {$round < 3} {incr round} {
@@ -289,7 +291,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach pin_name $short {
     set inst [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin_name] \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin_name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name fix_hold_$delay_index -net_name fix_hold_$delay_index
     incr delay_index

@@ -7,17 +7,24 @@ FLOW_VARIANT ?= lanes$(N_LANES)
 FLOW_WORK = $(CEQ_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq/$(FLOW_VARIANT)
 
-# The platform bars the scan clock gate, and its list can only be replaced from the command line
-FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+# The platform bars the scan clock gate, and its list can only be replaced from the command line. The updated kit
+# bans four more cells (mk/kit.mk).
+FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 $(KIT_BANNED)
 
+# The platform sets its synthesis buffer (sg13g2_buf_1) and extraction rules outright, so both are given here too
 ORFS_SETTINGS = DESIGN_CONFIG=$(CEQ_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	N_LANES=$(N_LANES) \
 	NUM_CORES=8 \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	MIN_BUF_CELL_AND_PORTS="sg13g2_buf_2 A X" \
+	RCX_RULES=$(KIT_RCX)
 ORFS = $(MAKE) -C $(FLOW_HOME) $(ORFS_SETTINGS) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts route final flow_clean check_floorplan check_floorplan_bad fix
+
+# Every step reads the updated kit's copy under build/kit
+synth floorplan place cts route final fix: kit_update
 
 # Each target starts again from the committed sources
 synth floorplan place cts route: flow_clean

@@ -1,4 +1,4 @@
-# Kit-update ECO on the signed-off database
+# Kit-update ECO of release 1.0 on its signed-off database
 
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_START_VARIANT ?= $(FIX_VARIANT)

@@ -1,4 +1,5 @@
-# ECO checks: banned cells, changed share, macro places, and banned cells by stage
+# ECO checks of release 1.0: changed share, macro places, and banned cells by stage. The banned-cell count is
+# one of the block's own checks (Makefile).
 
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_START ?= $(FIX_RESULTS)/6_final.odb
@@ -10,19 +11,7 @@ ECO_CHANGE_LIST ?= $(ECO_CHECK_DIR)/eco_changes_$(ECO_VARIANT).txt
 ECO_CHECKS = openroad -no_init -no_splash -threads 1 -python $(CEQ_ROOT)/scripts/eco_checks.py
 ECO_BAD = openroad -no_init -no_splash -threads 1 -python $(CEQ_ROOT)/tests/cases/eco_checks/make_bad_eco.py
 
-.PHONY: banned_cells banned_cells_bad eco_changes eco_changes_bad banned_by_stage
-
-banned_cells:
-	$(ECO_CHECKS) banned $(ECO_ODB)
-
-# The start database still holds sg13g2_buf_1
-banned_cells_bad:
-	mkdir -p $(ECO_CHECK_DIR)
-	$(ECO_CHECKS) banned $(ECO_START) > $(ECO_CHECK_DIR)/banned_cells_bad.log; \
-	status=$$?; cat $(ECO_CHECK_DIR)/banned_cells_bad.log; \
-	if [ $$status -ne 1 ] || ! grep -q "^BANNED-CELLS FAIL [1-9][0-9]* banned instances .*sg13g2_buf_1" \
-	    $(ECO_CHECK_DIR)/banned_cells_bad.log; then \
-	  echo "expected the start database to be refused for sg13g2_buf_1, got exit $$status"; exit 1; fi
+.PHONY: eco_changes eco_changes_bad banned_by_stage
 
 eco_changes:
 	mkdir -p $(ECO_CHECK_DIR)

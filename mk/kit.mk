@@ -18,7 +18,7 @@ KIT_SETRC = $(KIT_DIR)/setRC.tcl
 KIT_RCX = $(KIT_DIR)/rcx/IHP_rcx_patterns.rules
 
 KIT_BANNED = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_buf_1 sg13g2_mux4_1
-KIT_DONT_USE = $(FLOW_DONT_USE) $(KIT_BANNED)
+KIT_DONT_USE = $(FLOW_DONT_USE)
 
 .PHONY: kit_update kit_update_bad
 

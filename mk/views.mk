@@ -1,15 +1,15 @@
-# Hand-off views of the signed-off block and of the ECO database
+# Hand-off views of the signed-off block, and of the ECO database of release 1.0
 
 VIEWS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_MACROS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# The kit's Liberty files, as flow/config.mk reads them
-VIEWS_SLOW_LIB_FILES ?= $(VIEWS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The updated kit's standard cells (build/kit) and the kit's SRAMs, as flow/config.mk reads them
+VIEWS_SLOW_LIB_FILES ?= $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(VIEWS_MACROS),$(VIEWS_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-VIEWS_TYP_LIB_FILES ?= $(VIEWS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+VIEWS_TYP_LIB_FILES ?= $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach m,$(VIEWS_MACROS),$(VIEWS_KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-VIEWS_FAST_LIB_FILES ?= $(VIEWS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+VIEWS_FAST_LIB_FILES ?= $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(VIEWS_MACROS),$(VIEWS_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 VIEWS_TECH_LEF ?= $(VIEWS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 

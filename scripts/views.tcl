@@ -171,6 +171,7 @@ if {$step eq "liberty"} {
       read_liberty $lib
     }
   }
+  puts "views: $corner Liberty [join $libs {, }]"
   timed "$corner read database" {read_db $odb}
 
   # Functional mode as signed off, with scan_en held low

@@ -20,6 +20,23 @@ gds = "build/flow/results/ihp-sg13g2/ceq/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
+# Updated kit: the four banned cells are don't-use in Liberty, and the extraction rules carry 12% more capacitance
+# on Metal1 to Metal5 (make kit_update writes both under build/kit)
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+rcx = "build/kit/rcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+rcx = "build/kit/rcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+rcx = "build/kit/rcx/IHP_rcx_patterns.rules"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ceq_func.sdc"]
@@ -97,3 +114,21 @@ reason = "registers are word-addressed and the protection bits are ignored, as t
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
+
+# Clock plan: aclk's mean register arrival within 0.1 ns of clk's, at the slow and the fast corner
+[[goal]]
+figure = "aclk_balance_slow_ns"
+value = "clock_arrival_aclk_func_slow_1p08V_125C_ns - clock_arrival_clk_func_slow_1p08V_125C_ns"
+min = -0.1
+max = 0.1
+
+[[goal]]
+figure = "aclk_balance_fast_ns"
+value = "clock_arrival_aclk_func_fast_1p32V_m40C_ns - clock_arrival_clk_func_fast_1p32V_m40C_ns"
+min = -0.1
+max = 0.1
+
+# Frame budget with 5% of the 50,000 cycles kept spare
+[[goal]]
+figure = "bench_frame_cycles"
+max = 47500

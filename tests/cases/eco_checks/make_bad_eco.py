@@ -1,6 +1,7 @@
-# Bad ECO databases for eco_changes_bad, made from the start database
+# Bad databases for banned_cells_bad and eco_changes_bad, made from a routed database
 
 import os
+import re
 import sys
 
 import odb
@@ -31,6 +32,18 @@ elif mode == "macro":
     inst.setLocation(x, y + 10 * step)
     inst.setPlacementStatus(status)
     print(f"moved macro {inst.getName()} by 10 um")
+
+# One buffer made a sg13g2_buf_1, which the updated kit bans
+elif mode == "banned":
+    master = database.findMaster("sg13g2_buf_1")
+    buffers = sorted((inst for inst in block.getInsts()
+                      if re.fullmatch(r"sg13g2_buf_(2|4|8|16)", inst.getMaster().getName())),
+                     key=lambda inst: inst.getName())
+    if master is None or not buffers or not buffers[0].swapMaster(master):
+        print(f"no buffer in {start} could be made a sg13g2_buf_1")
+        sys.stdout.flush()
+        os._exit(2)
+    print(f"made {buffers[0].getName()} a sg13g2_buf_1")
 
 else:
     print(f"unknown mode {mode}")
