@@ -286,6 +286,152 @@ accepted, with every stream at full rate and ``sym_ready`` high. The specificati
 The one-lane total is measured by the testbench's workload run on the built block. The two-lane total
 comes from a development bench of the lane RTL that is not kept in the project.
 
+Area recovery for release 1.1
+-----------------------------
+
+Release 1.0 has 57,454 standard cells at synthesis, where about 31,000 were planned. Release 1.1 keeps
+the function, the vectors and the clock, and aims at 25% fewer cells (at most 43,000) so that the outline
+shrinks with them. This section is the plan for that work, written before the RTL changes.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+``make unit_operators`` synthesizes release 1.0's RTL again with the flow's passes, but with each group of
+operators of a unit in a module of its own, and counts the mapped cells of each group. Because no
+optimization crosses a group boundary, the groups add up to 18% more cells than the flat netlist, so the
+table shows where the area is rather than exact figures. Adders here include comparators, and an
+accumulating sum of products is counted with its multiplier.
+
+=================  ===========  ======  =========  =====  =========  =========  ======  ============
+unit               multipliers  adders  muxes and  other  pipeline   state and  groups  flat netlist
+                                        shifters          flops      buffering  total
+=================  ===========  ======  =========  =====  =========  =========  ======  ============
+lane                    11,764   5,893      2,746  1,778      2,107        640  24,928        22,089
+band builder            12,909   5,073      3,664    194      2,194        264  24,298        20,748
+header correlator            0   3,566      2,513    135         32        392   6,638         5,016
+interpolator             1,654   1,252      1,235    278        194        120   4,733         3,732
+register file                0      51        290    956          0        280   1,577         1,123
+frame control                0     202        749  1,173        164        597   2,885         2,684
+output                       0     104      1,030  1,151          0        463   2,748         2,062
+total                   26,327  16,141     12,227  5,665      4,691      2,756  67,807        57,454
+=================  ===========  ======  =========  =====  =========  =========  ======  ============
+
+Multipliers, with the adders that sum their products, are 39% of the cells, and the lane and the band
+builder hold nearly all of them. Of the band builder's 2,458 flops, about 1,100 only carry the operand,
+the carrier and the normalized power alongside the nine-stage reciprocal.
+
+Rates and operator floors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one lane the weight RAM holds one body, so the band build of body n+1 waits for the fourth pass of
+body n, and band build and passes follow each other in every frame. The frame has 50,000 cycles, of
+which the project keeps 5% spare (47,500).
+
+=================  ==============================  ===========================  ========================
+unit               work per frame                  built for                    needed
+=================  ==============================  ===========================  ========================
+lane               15,120 carrier steps            one per 2 cycles, 30,240     one per 2 cycles
+band builder       7,560 response words            one per cycle, 7,560         one per 2.27 cycles
+header correlator  255 x 255 products, I and Q     8 taps a round, 8,419        2 taps a round (32,900)
+interpolator       510 tap words                   one per 4 cycles, 2,050      none in the frame
+=================  ==============================  ===========================  ========================
+
+The lane cannot go slower. Its receive buffers are single-port, so each carrier takes a read and a
+write-back cycle, and four passes of 3,780 carriers already take 30,240 cycles. The band builder then has
+47,500 - 30,240 - 110 = 17,150 cycles for 7,560 words, so one word every two cycles (15,120) is the
+slowest even rate that fits. The correlator must end between the end of a head's window (sample 336, about
+4,000 cycles after ``sync_sof``) and the start of the next window (sample 82 of the next head, about
+50,980 cycles), which two taps a round would meet. The interpolator works before the band build and has no rate limit
+inside the frame, but its time adds to the latency from head to symbols.
+
+The floors in operators follow from those rates:
+
+- The band builder at one word per two cycles needs one squarer (the two squares of a mean word in
+  turn), one product of the operand with R or L (real then imaginary), one 8 x 17 multiplier for the
+  channel state (low then high byte of Pn), and half the reciprocal. Release 1.0 has twice that.
+- The lane needs, per carrier, the four real products of W x Y' (14 x 25 bits) and the four of W times
+  the k-2 leakage (14 x 17 bits). W x Y' is already spread over the two cycles of a carrier as three
+  products in halves. The k-2 leakage sits in the four-cycle recurrence, so its four products must finish
+  in one cycle and stay as eight 14 x 9 partial products, used in every second cycle. The loop is at its
+  floor, set by latency rather than by rate.
+- The correlator needs two accumulators per component at the rate above. Each accumulator removed
+  saves an 18-bit adder and subtractor, its register and a leg of the output multiplexer.
+- The interpolator already shares one squarer between the four tap powers of a tau and has no operator
+  left to share.
+
+Changes
+~~~~~~~
+
+Band builder. The builder takes a response word at most every second cycle, and frame control pops a
+response word from its input queue only when the builder is ready for it. Body words keep their full rate.
+A word stays two cycles in each stage of the pipeline: the squarer forms Hi^2 and then Hq^2, one 48-bit
+shifter normalizes D and then P, each reciprocal stage takes two steps of two quotient bits in turn, the
+operand multiplier forms the real and then the imaginary product, and one scaler shifts and saturates
+the real and then the imaginary result. The weight word is written once, after its second half. Tags and
+delay lines advance every second cycle, so they need half the registers. The arithmetic and every
+rounding step stay exactly as specified above.
+
+Header correlator. Four complex accumulators instead of eight, in 64 rounds of 255 reads, each round
+writing its four taps out over four cycles. A head then takes about 16,830 cycles instead of 8,419.
+Window samples are still not stored while a correlation runs. The correlation of head n+1 ends at about
+21,800 cycles after its ``sync_sof``, which is still before the earliest settings apply of the testbench's
+schedule (40,000) and long before the next window.
+
+Lane. The loop stages stay as they are. The entry products S x a (four 12 x 4 multipliers) are formed
+real part first and imaginary part in the next cycle with two multipliers, and the slicer threshold
+product LEVEL x b (15 x 12) is formed in two 15 x 6 halves over the two cycles of a carrier. The scaled
+leakage of the neighbour window is kept as bits 27 to 10 only, since the terms of k+2 shift it right by
+one more bit, and the floor of a floor is exact.
+
+Synthesis. The flow synthesizes with ABC's area script, which maps for delay. A plain Yosys synthesis of
+the same RTL with Booth multipliers and ABC's default script gives 40,189 cells and 547,913 um2 against the
+flow's 57,454 and 858,539, so the mapping itself holds much of the area. After the RTL changes, the flow's
+synthesis settings are compared at placement, where timing can be judged, and the smaller netlist is
+kept if its placed timing at slow is within 5% of the period.
+
+The recurrence
+~~~~~~~~~~~~~~
+
+The loop keeps its four stages and its logic: the selection of the multiples of C2 x S by the k-2
+decision, the eight partial products with W, the sum with W x Y', saturation and threshold, and the
+slicer. Release 1.0 placed it with 1.92 ns of slack at slow, and routed with the same logic. Release 1.1
+adds 12% to the wire capacitance of Metal1 to Metal5 and bans sg13g2_buf_1, which costs the loop some of
+that slack, while the smaller outline shortens the wires from the weight RAM to the loop. The loop is
+timed first at placement, and a change to its stages is made only if it then misses.
+
+Schedule and size
+~~~~~~~~~~~~~~~~~
+
+=============================================  ===========  ============
+step                                           release 1.0  release 1.1
+=============================================  ===========  ============
+band build, 7,560 response words               7,560        15,120
+passes 1 to 3                                  22,680       22,680
+pass 4 with output                             7,560        7,560
+total, with pipeline latency                   37,910       about 45,470
+=============================================  ===========  ============
+
+The spare in each frame falls from 12,090 to about 4,530 cycles. A demapper that holds ``sym_ready`` low
+for longer than that in a frame now delays the next band build, and the responses of the next body wait
+in the DFT engine behind ``dft_ready``. The longest DFT turnaround without a stall falls from about 60,000
+to about 52,500 cycles, because body n holds its settings copy about 7,560 cycles longer.
+
+=================  ===========  ==============
+unit               release 1.0  1.1, expected
+=================  ===========  ==============
+lane                    22,089          21,300
+band builder            20,748          11,500
+header correlator        5,016           3,000
+interpolator             3,732           3,732
+register file            1,123           1,123
+frame control            2,684           2,700
+output                   2,062           2,062
+total                   57,454          45,400
+=================  ===========  ==============
+
+The RTL changes alone are expected to leave about 45,400 cells, 21% fewer, because the lane's loop is
+latency-bound and W x Y' is already at its floor. The rest of the 25% aim rests on the synthesis settings.
+
 Clocks and resets
 -----------------
 
