@@ -118,3 +118,71 @@ Second review
      - Two settings copies, selected by body and carried through band building, passes and output. The
        interpolator starts a body only while a copy is free.
      - ``test=settings`` with a turnaround of 30,000 cycles
+
+Review of the release 1.1 area plan
+-----------------------------------
+
+The first area plan for release 1.1 was reviewed against the requirements, the specification and the
+fixed testbench before any RTL changed. The review ran the fixed bench on edited copies of release 1.0's
+RTL that reproduce the planned pacing (responses taken every second cycle, correlator rounds stretched)
+while keeping the arithmetic. The plan was then changed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Band builder at one response word per two cycles. The testbench reports ``frame_cycles`` only for
+       a body whose response stream never saw ``dft_valid`` high with ``dft_ready`` low, so every workload
+       run fails with "no body whose response and symbols both flowed at full rate". The specification's
+       ``frame_cycles`` also assumes every stream at full rate.
+     - high
+     - The band builder keeps one word per cycle. Its saving comes from a shorter reciprocal pipeline and
+       the delay lines beside it instead of from sharing over two cycles.
+     - ``test=workload`` (``FIGURE frame_cycles``)
+   * - At half rate six words of a mean response are taken before ``dft_ready`` falls, where the DFT
+       engine allows four.
+     - high
+     - Removed with the half-rate band builder.
+     - every bench run with a response
+   * - Correlator of four accumulators (about 16,600 cycles a head). Body 0's passes then end after
+       cycle 110,000, when the ``registers`` run sends a second copy of body 1, which overwrites the
+       waiting buffer (``BODY_DROPPED``). A head placed 15,000 cycles after the previous one also
+       arrives while the correlation runs and is dropped, so no tap block follows.
+     - high
+     - Six accumulators, 43 rounds of 255 reads and six write-out cycles, about 11,230 cycles a head.
+       Five would take about 13,260 and miss the same case.
+     - ``test=registers``, ``test=backpressure +seed=3``, ``test=malformed_sync``
+   * - The internal correlator check binds eight accumulators by name, so it no longer builds against
+       fewer.
+     - medium
+     - The check is rewritten for six accumulators and shown to fire on its mutant.
+     - ``make bench_internal`` and ``make bench_internal_bad``
+   * - With a 16,600-cycle correlation the repeated head 4 of the backpressure run is dropped because its
+       window overlaps the correlation, not because no response RAM is free, so a fault in the free-RAM
+       term would pass.
+     - medium
+     - With six accumulators head 4's correlation ends about 1,700 cycles before the repeat's window, so
+       the intended cause holds.
+     - ``test=backpressure +seed=3``
+   * - Correlator times were taken from the bench's frame start and kept eight write-out slots.
+     - low
+     - Figures restated from ``sync_sof`` with the new write-out.
+     - ``test=settings`` (turnaround 30,000)
+   * - With the band builder and correlator limited as above, the RTL saves about 3% rather than 21%,
+       and the 25% aim rests on the synthesis settings. A retimed reciprocal in fewer, deeper stages
+       shortens every delay line beside it.
+     - medium
+     - Expected sizes restated, reciprocal retimed, synthesis settings compared at placement.
+     - ``make unit_size`` at the first synthesis of the new RTL
+   * - "Within 5% of the period" could be read as accepting a negative slack.
+     - low
+     - Synthesis settings are kept only with setup met at placement at slow.
+     - the flow through placement
+
+The review found the loop, the split entry products, the neighbour window kept as bits 27 to 10, the
+input queue under every pop pattern, pass and body boundaries, the settings copies and the schedule
+arithmetic sound.

@@ -327,34 +327,45 @@ With one lane the weight RAM holds one body, so the band build of body n+1 waits
 body n, and band build and passes follow each other in every frame. The frame has 50,000 cycles, of
 which the project keeps 5% spare (47,500).
 
-=================  ==============================  ===========================  ========================
+=================  ==============================  ===========================  ===========================
 unit               work per frame                  built for                    needed
-=================  ==============================  ===========================  ========================
+=================  ==============================  ===========================  ===========================
 lane               15,120 carrier steps            one per 2 cycles, 30,240     one per 2 cycles
-band builder       7,560 response words            one per cycle, 7,560         one per 2.27 cycles
-header correlator  255 x 255 products, I and Q     8 taps a round, 8,419        2 taps a round (32,900)
+band builder       7,560 response words            one per cycle, 7,560         one per cycle
+header correlator  255 x 255 products, I and Q     8 taps a round, 8,419        6 taps a round (11,230)
 interpolator       510 tap words                   one per 4 cycles, 2,050      none in the frame
-=================  ==============================  ===========================  ========================
+=================  ==============================  ===========================  ===========================
 
 The lane cannot go slower. Its receive buffers are single-port, so each carrier takes a read and a
-write-back cycle, and four passes of 3,780 carriers already take 30,240 cycles. The band builder then has
-47,500 - 30,240 - 110 = 17,150 cycles for 7,560 words, so one word every two cycles (15,120) is the
-slowest even rate that fits. The correlator must end between the end of a head's window (sample 336, about
-4,000 cycles after ``sync_sof``) and the start of the next window (sample 82 of the next head, about
-50,980 cycles), which two taps a round would meet. The interpolator works before the band build and has no rate limit
-inside the frame, but its time adds to the latency from head to symbols.
+write-back cycle, and four passes of 3,780 carriers already take 30,240 cycles.
+
+By cycle count alone the band builder could take a word every two cycles (15,120 cycles, 45,470 for the
+frame). The DFT engine's interface rules that out: ``frame_cycles`` is defined with every stream at full
+rate, and the engine lets the block take at most four words of a response before ``dft_ready`` falls.
+A response block of 3,780 words at full rate cannot be processed at half rate without a buffer of the
+block's size, so the band builder keeps one word per cycle.
+
+The correlator must end its head before the next window that the synchronizer can legally send. A head
+may follow the previous one closely after a resynchronization, and the testbench sends one 15,000 cycles
+after the previous head, so its window starts about 11,970 cycles after the previous window ends. The
+``registers`` run also needs body 0's passes to end before cycle 110,000. Six accumulators (43 rounds of
+255 reads and six write-out cycles, about 11,230 cycles) meet both, and five (about 13,260) do not. The
+interpolator works before the band build and has no rate limit inside the frame, but its time adds to
+the latency from head to symbols.
 
 The floors in operators follow from those rates:
 
-- The band builder at one word per two cycles needs one squarer (the two squares of a mean word in
-  turn), one product of the operand with R or L (real then imaginary), one 8 x 17 multiplier for the
-  channel state (low then high byte of Pn), and half the reciprocal. Release 1.0 has twice that.
+- The band builder at one word per cycle needs the two squares, a reciprocal, the products of the
+  operand with R or L and the channel state product in every cycle, as release 1.0 has them. Its
+  reciprocal is a nine-stage pipeline of two quotient bits a stage, so nine stages of operand, carrier
+  and power registers run beside it. Taking four quotient bits a stage halves those delay lines.
 - The lane needs, per carrier, the four real products of W x Y' (14 x 25 bits) and the four of W times
   the k-2 leakage (14 x 17 bits). W x Y' is already spread over the two cycles of a carrier as three
   products in halves. The k-2 leakage sits in the four-cycle recurrence, so its four products must finish
   in one cycle and stay as eight 14 x 9 partial products, used in every second cycle. The loop is at its
-  floor, set by latency rather than by rate.
-- The correlator needs two accumulators per component at the rate above. Each accumulator removed
+  floor, set by latency rather than by rate. The entry products S x a and the threshold product
+  LEVEL x b are outside the loop and can be spread over the two cycles.
+- The correlator needs six accumulators per component at the rate above. Each accumulator removed
   saves an 18-bit adder and subtractor, its register and a leg of the output multiplexer.
 - The interpolator already shares one squarer between the four tap powers of a tau and has no operator
   left to share.
@@ -362,75 +373,63 @@ The floors in operators follow from those rates:
 Changes
 ~~~~~~~
 
-Band builder. The builder takes a response word at most every second cycle, and frame control pops a
-response word from its input queue only when the builder is ready for it. Body words keep their full rate.
-A word stays two cycles in each stage of the pipeline: the squarer forms Hi^2 and then Hq^2, one 48-bit
-shifter normalizes D and then P, each reciprocal stage takes two steps of two quotient bits in turn, the
-operand multiplier forms the real and then the imaginary product, and one scaler shifts and saturates
-the real and then the imaginary result. The weight word is written once, after its second half. Tags and
-delay lines advance every second cycle, so they need half the registers. The arithmetic and every
-rounding step stay exactly as specified above.
+Band builder. The reciprocal takes four quotient bits a stage, two of release 1.0's radix-4 steps in
+one cycle, so its latency falls from nine cycles to about five, and the operand, carrier and power delay
+lines beside it shorten by the same number of stages. The squares of a mean word use the symmetry of a
+square where that maps to fewer cells. The arithmetic and every rounding step stay exactly as specified
+above, and the reciprocal is checked against ``floor(2^31 / Dn)`` for every normalized divisor.
 
-Header correlator. Four complex accumulators instead of eight, in 64 rounds of 255 reads, each round
-writing its four taps out over four cycles. A head then takes about 16,830 cycles instead of 8,419.
-Window samples are still not stored while a correlation runs. The correlation of head n+1 ends at about
-21,800 cycles after its ``sync_sof``, which is still before the earliest settings apply of the testbench's
-schedule (40,000) and long before the next window.
+Header correlator. Six complex accumulators instead of eight, in 43 rounds of 255 reads, each round
+writing its taps out over six cycles, about 11,230 cycles a head instead of 8,419. Window samples are
+still not stored while a correlation runs.
 
 Lane. The loop stages stay as they are. The entry products S x a (four 12 x 4 multipliers) are formed
 real part first and imaginary part in the next cycle with two multipliers, and the slicer threshold
 product LEVEL x b (15 x 12) is formed in two 15 x 6 halves over the two cycles of a carrier. The scaled
-leakage of the neighbour window is kept as bits 27 to 10 only, since the terms of k+2 shift it right by
+leakage of the neighbour window is kept as bits 27 to 10 only, since the term of k+2 shifts it right by
 one more bit, and the floor of a floor is exact.
 
-Synthesis. The flow synthesizes with ABC's area script, which maps for delay. A plain Yosys synthesis of
-the same RTL with Booth multipliers and ABC's default script gives 40,189 cells and 547,913 um2 against the
-flow's 57,454 and 858,539, so the mapping itself holds much of the area. After the RTL changes, the flow's
-synthesis settings are compared at placement, where timing can be judged, and the smaller netlist is
-kept if its placed timing at slow is within 5% of the period.
+Synthesis. The flow synthesizes with ABC's area script, which maps for delay and upsizes. A plain Yosys
+synthesis of the same RTL with Booth multipliers and ABC's default script gives 40,189 cells and
+547,913 um2 against the flow's 57,454 and 858,539, so the mapping itself holds much of the area. The
+flow's synthesis settings are compared at placement, where timing can be judged, and a leaner mapping is
+kept only with setup met at placement at slow.
 
 The recurrence
 ~~~~~~~~~~~~~~
 
 The loop keeps its four stages and its logic: the selection of the multiples of C2 x S by the k-2
 decision, the eight partial products with W, the sum with W x Y', saturation and threshold, and the
-slicer. Release 1.0 placed it with 1.92 ns of slack at slow, and routed with the same logic. Release 1.1
-adds 12% to the wire capacitance of Metal1 to Metal5 and bans sg13g2_buf_1, which costs the loop some of
-that slack, while the smaller outline shortens the wires from the weight RAM to the loop. The loop is
-timed first at placement, and a change to its stages is made only if it then misses.
+slicer. Release 1.0's first placement met it with 1.92 ns of slack at slow. Release 1.1 adds 12% to the
+wire capacitance of Metal1 to Metal5 and bans sg13g2_buf_1, which costs the loop some of that slack,
+while the smaller outline shortens the wires from the weight RAM to the loop. The loop is timed first at
+placement, and a change to its stages is made only if it then misses.
 
 Schedule and size
 ~~~~~~~~~~~~~~~~~
 
-=============================================  ===========  ============
-step                                           release 1.0  release 1.1
-=============================================  ===========  ============
-band build, 7,560 response words               7,560        15,120
-passes 1 to 3                                  22,680       22,680
-pass 4 with output                             7,560        7,560
-total, with pipeline latency                   37,910       about 45,470
-=============================================  ===========  ============
-
-The spare in each frame falls from 12,090 to about 4,530 cycles. A demapper that holds ``sym_ready`` low
-for longer than that in a frame now delays the next band build, and the responses of the next body wait
-in the DFT engine behind ``dft_ready``. The longest DFT turnaround without a stall falls from about 60,000
-to about 52,500 cycles, because body n holds its settings copy about 7,560 cycles longer.
+The schedule of a frame does not change: the band build takes 7,560 cycles, passes 1 to 3 take 22,680
+and pass 4 with output 7,560, and ``frame_cycles`` stays near 37,910, with about 12,000 cycles spare.
+The correlator's longer head (about 2,800 cycles more) moves the whole body later against its head, which
+the turnaround limit of :doc:`integration` does not depend on.
 
 =================  ===========  ==============
 unit               release 1.0  1.1, expected
 =================  ===========  ==============
 lane                    22,089          21,300
-band builder            20,748          11,500
-header correlator        5,016           3,000
+band builder            20,748          19,500
+header correlator        5,016           4,000
 interpolator             3,732           3,732
 register file            1,123           1,123
-frame control            2,684           2,700
+frame control            2,684           2,684
 output                   2,062           2,062
-total                   57,454          45,400
+total                   57,454          54,400
 =================  ===========  ==============
 
-The RTL changes alone are expected to leave about 45,400 cells, 21% fewer, because the lane's loop is
-latency-bound and W x Y' is already at its floor. The rest of the 25% aim rests on the synthesis settings.
+The RTL changes alone are expected to save about 3,000 cells (5%), because the band builder must keep
+its full rate, the correlator needs six accumulators and the lane's loop is latency-bound. The rest of the
+25% aim rests on the synthesis mapping. If the chosen mapping does not reach 43,000 cells, the floor
+analysis above is the reason, and release 1.1 goes on with what it supports.
 
 Clocks and resets
 -----------------
