@@ -1,7 +1,8 @@
 // Header correlator. Samples 82 to 336 of each head, counted from sync_sof, are stored in the header
-// sample RAM. When the window is complete and a response RAM is free, 32 rounds of 255 reads correlate it
-// with the m-sequence in 8 complex accumulators, and each round shifts its 8 taps out into the response RAM.
-// Window samples are not stored while a correlation runs, so a head whose window overlaps one is dropped.
+// sample RAM. When the window is complete and a response RAM is free, 43 rounds of 255 reads correlate it
+// with the m-sequence in 6 complex accumulators, and each round shifts its 6 taps out into the response RAM.
+// The shift brings zeros in behind the taps, so the accumulators start every round cleared. Window samples
+// are not stored while a correlation runs, so a head whose window overlaps one is dropped.
 
 module ceq_hdr_corr (
     input  logic        clk,
@@ -33,9 +34,12 @@ module ceq_hdr_corr (
     localparam logic [8:0] HEAD_LENGTH = 9'd420;
     localparam logic [8:0] WINDOW_FIRST = 9'd82;
     localparam logic [8:0] WINDOW_LAST = 9'd336;
-    localparam logic [8:0] ROUND_STEPS = 9'd263;
+    localparam logic [8:0] ROUND_STEPS = 9'd261;
+    localparam logic [5:0] LAST_ROUND = 6'd42;
+    localparam logic [5:0] CLEAR_ROUND = 6'd63;
 
-    // Sequence bits s[0], s[254] to s[248], bit j for accumulator j
+    // Sequence bits s[0], s[254] to s[248]. Round r reads from address 6r, so accumulator j (tap 6r+j)
+    // takes chip bit j, and bits 6 and 7 only feed the recurrence.
     localparam logic [7:0] CHIPS_START = 8'b0001_1010;
 
     // Sample counting
@@ -91,7 +95,7 @@ module ceq_hdr_corr (
     // Header sample RAM
     logic        issuing;
     logic [8:0]  step;
-    logic [4:0]  round;
+    logic [5:0]  round;
     logic [7:0]  read_address;
     logic        read_now;
     logic        ram_select_header;
@@ -129,36 +133,43 @@ module ceq_hdr_corr (
             issuing <= 1'b0;
         end else if (head_start) begin
             issuing <= 1'b1;
-        end else if (issuing & (round == 5'd31) & (step == 9'd254)) begin
+        end else if (issuing & (round == LAST_ROUND) & (step == 9'd254)) begin
             issuing <= 1'b0;
         end
     end
 
+    // A head starts in the last six steps of an extra round before round 0, whose write-out clears the
+    // accumulators and writes nothing. A round has six steps beyond its 255 reads, so the read address
+    // runs on to the first tap of the next round.
+    logic clearing;
+
+    assign clearing = round == CLEAR_ROUND;
+
     always_ff @(posedge gated_clk) begin
         if (head_start) begin
-            step <= 9'd0;
-            round <= 5'd0;
-            read_address <= 8'd0;
+            step <= 9'd255;
+            round <= CLEAR_ROUND;
         end else if (step == ROUND_STEPS - 9'd1) begin
             step <= 9'd0;
-            round <= round + 5'd1;
-            read_address <= {round + 5'd1, 3'b000};
+            round <= round + 6'd1;
         end else begin
             step <= step + 9'd1;
-            read_address <= (read_address == 8'd254) ? 8'd0 : read_address + 8'd1;
         end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (head_start)
+            read_address <= 8'd249;
+        else
+            read_address <= (read_address == 8'd254) ? 8'd0 : read_address + 8'd1;
     end
 
     // Read and accumulate stages
     logic        read_valid;
-    logic        read_first;
     logic        read_last;
-    logic [4:0]  read_round;
     logic [19:0] window_value;
     logic        accumulate_valid;
-    logic        accumulate_first;
     logic        accumulate_last;
-    logic [4:0]  accumulate_round;
 
     always_ff @(posedge gated_clk) begin
         if (!reset_n) begin
@@ -171,99 +182,93 @@ module ceq_hdr_corr (
     end
 
     always_ff @(posedge gated_clk) begin
-        read_first <= step == 9'd0;
         read_last <= step == 9'd254;
-        read_round <= round;
         window_value <= header_read_data[19:0];
-        accumulate_first <= read_first;
         accumulate_last <= read_last;
-        accumulate_round <= read_round;
     end
 
+    // Without a valid sample the accumulators add zero, which saves them a hold path
     logic signed [9:0]  value_i;
     logic signed [9:0]  value_q;
     logic [7:0]         chips;
     logic [7:0]         chips_next;
-    logic [7:0]         chips_held;
-    logic signed [17:0] acc_i [8];
-    logic signed [17:0] acc_q [8];
+    logic signed [17:0] acc_i [6];
+    logic signed [17:0] acc_q [6];
     logic               writing_out;
     logic [2:0]         out_index;
-    logic [4:0]         out_round;
 
-    assign value_i = window_value[19:10];
-    assign value_q = window_value[9:0];
-    assign chips = accumulate_first ? CHIPS_START : chips_held;
+    assign value_i = accumulate_valid ? window_value[19:10] : 10'sd0;
+    assign value_q = accumulate_valid ? window_value[9:0] : 10'sd0;
     assign chips_next = {chips[6:0], chips[3] ^ chips[4] ^ chips[5] ^ chips[7]};
 
+    // The sequence has period 255, so after a round's 255 steps the chips are back at CHIPS_START
     always_ff @(posedge gated_clk) begin
-        if (accumulate_valid)
-            chips_held <= chips_next;
+        if (head_start)
+            chips <= CHIPS_START;
+        else if (accumulate_valid)
+            chips <= chips_next;
     end
 
-    // Accumulators, which shift toward acc[0] while a round is written out
+    // Accumulators, with a chip of 1 subtracting as the inverted value plus one
     always_ff @(posedge gated_clk) begin
-        for (int j = 0; j < 8; j++) begin
-            if (accumulate_valid) begin
-                if (chips[j]) begin
-                    acc_i[j] <= (accumulate_first ? 18'sd0 : acc_i[j]) - 18'(value_i);
-                    acc_q[j] <= (accumulate_first ? 18'sd0 : acc_q[j]) - 18'(value_q);
-                end else begin
-                    acc_i[j] <= (accumulate_first ? 18'sd0 : acc_i[j]) + 18'(value_i);
-                    acc_q[j] <= (accumulate_first ? 18'sd0 : acc_q[j]) + 18'(value_q);
-                end
-            end else if (writing_out & (j < 7)) begin
-                acc_i[j] <= acc_i[(j + 1) % 8];
-                acc_q[j] <= acc_q[(j + 1) % 8];
+        for (int j = 0; j < 6; j++) begin
+            if (writing_out & (j < 5)) begin
+                acc_i[j] <= acc_i[(j + 1) % 6];
+                acc_q[j] <= acc_q[(j + 1) % 6];
+            end else if (writing_out) begin
+                acc_i[j] <= 18'sd0;
+                acc_q[j] <= 18'sd0;
+            end else begin
+                acc_i[j] <= acc_i[j] + (18'(value_i) ^ {18{chips[j]}}) + 18'(chips[j]);
+                acc_q[j] <= acc_q[j] + (18'(value_q) ^ {18{chips[j]}}) + 18'(chips[j]);
             end
         end
     end
 
-    // Tap write-out
+    // Tap write-out, straight from acc[0]
+    logic final_shift;
+
     always_ff @(posedge gated_clk) begin
         if (!reset_n) begin
             writing_out <= 1'b0;
-        end else if (accumulate_valid & accumulate_last) begin
+        end else if (head_start | (accumulate_valid & accumulate_last)) begin
             writing_out <= 1'b1;
-        end else if (out_index == 3'd7) begin
+        end else if ((out_index == 3'd5) | final_shift) begin
             writing_out <= 1'b0;
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        if (accumulate_valid & accumulate_last) begin
+        if (head_start | (accumulate_valid & accumulate_last))
             out_index <= 3'd0;
-            out_round <= accumulate_round;
-        end else if (writing_out) begin
+        else if (writing_out)
             out_index <= out_index + 3'd1;
-        end
     end
 
     always_ff @(posedge gated_clk) begin
         if (head_start)
             tap_ram <= ram_select;
-        if (writing_out) begin
-            tap_address <= {out_round, out_index};
-            tap_value <= {acc_i[0][17:2], acc_q[0][17:2]};
-        end
+        if (head_start)
+            tap_address <= 8'd0;
+        else if (writing_out & ~clearing)
+            tap_address <= tap_address + 8'd1;
     end
 
-    // Tap 255 does not exist, so the last shift of round 31 writes nothing
-    logic final_shift;
-
-    assign final_shift = writing_out & (out_round == 5'd31) & (out_index == 3'd7);
+    // Round 42 holds taps 252 to 254 only, and tap 255 does not exist, so its fourth shift writes nothing
+    // and ends the head
+    assign final_shift = writing_out & (tap_address == 8'd255);
+    assign tap_write = writing_out & ~clearing & ~final_shift;
+    assign tap_value = {acc_i[0][17:2], acc_q[0][17:2]};
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             busy <= 1'b0;
-            tap_write <= 1'b0;
             head_done <= 1'b0;
         end else begin
             if (start_now)
                 busy <= 1'b1;
             else if (final_shift)
                 busy <= 1'b0;
-            tap_write <= writing_out & ~final_shift;
             head_done <= final_shift;
         end
     end

@@ -154,17 +154,20 @@ module ceq_tb_interp_check (
 
 endmodule
 
-// Without a valid sample the correlator's accumulators hold, or shift toward acc[0] in the write-out
-module ceq_tb_corr_check (
+// Without a valid sample the correlator's accumulators hold, or in the write-out shift toward acc[0]
+// with a zero entering the last
+module ceq_tb_corr_check #(
+  parameter int ACCUMULATORS = 6
+) (
   input logic               gated_clk,
   input logic               accumulate_valid,
   input logic               writing_out,
-  input logic signed [17:0] acc_i [8],
-  input logic signed [17:0] acc_q [8]
+  input logic signed [17:0] acc_i [ACCUMULATORS],
+  input logic signed [17:0] acc_q [ACCUMULATORS]
 );
 
-  logic signed [17:0] last_i [8];
-  logic signed [17:0] last_q [8];
+  logic signed [17:0] last_i [ACCUMULATORS];
+  logic signed [17:0] last_q [ACCUMULATORS];
   bit last_idle = 0;
   bit last_shift = 0;
   string path;
@@ -176,12 +179,22 @@ module ceq_tb_corr_check (
 
   always @(posedge gated_clk) begin
     if (last_idle && ceq_tb.u_internal.judging()) begin
-      for (int j = 0; j < 8; j++) begin
-        int source;
-        source = (last_shift && j < 7) ? j + 1 : j;
-        if (acc_i[j] != last_i[source] || acc_q[j] != last_q[source]) begin
+      for (int j = 0; j < ACCUMULATORS; j++) begin
+        logic signed [17:0] expected_i;
+        logic signed [17:0] expected_q;
+        if (!last_shift) begin
+          expected_i = last_i[j];
+          expected_q = last_q[j];
+        end else if (j < ACCUMULATORS - 1) begin
+          expected_i = last_i[j + 1];
+          expected_q = last_q[j + 1];
+        end else begin
+          expected_i = 18'sd0;
+          expected_q = 18'sd0;
+        end
+        if (acc_i[j] != expected_i || acc_q[j] != expected_q) begin
           ceq_tb.fail($sformatf("%s: accumulator %0d changed to (%0d, %0d) without a valid sample, expected (%0d, %0d)",
-                                path, j, acc_i[j], acc_q[j], last_i[source], last_q[source]));
+                                path, j, acc_i[j], acc_q[j], expected_i, expected_q));
           break;
         end
       end
