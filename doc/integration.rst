@@ -35,7 +35,7 @@ Programming
 
 Software writes ``MODULATION``, ``THRESHOLD``, ``NOISE_VAR``, ``WEIGHT_SHIFT`` and ``LEVEL`` and then
 ``APPLY``. The new set serves the first body whose interpolation starts after the apply, which is about
-12,200 cycles after the ``sync_sof`` of the head that ends that body. ``WEIGHT_SHIFT`` and ``LEVEL`` follow
+15,230 cycles after the ``sync_sof`` of the head that ends that body. ``WEIGHT_SHIFT`` and ``LEVEL`` follow
 from the gain between the DFT engine's body and response outputs (see Scaling in :doc:`plan`).
 ``STATUS`` is polled and cleared by writing ones.
 
@@ -51,22 +51,22 @@ event                                  cycle
 =====================================  ==========================
 body n complete in the engine          0
 head n+1 window complete (sample 336)  about 4,000
-correlation done, settings copy taken  about 12,420
-tap block sent (510 taps)              about 14,470
+correlation done, settings copy taken  about 15,230
+tap block sent (510 taps)              about 17,280
 body n returned                        T to T + 3,780
-responses of body n                    14,470 + T to 22,030 + T
-last symbol of body n                  about 52,380 + T
+responses of body n                    17,280 + T to 24,840 + T
+last symbol of body n                  about 55,190 + T
 =====================================  ==========================
 
-The correlator takes 8,419 cycles and the interpolator sends one tap every four cycles. With one lane
+The correlator takes 11,230 cycles and the interpolator sends one tap every four cycles. With one lane
 (``N_LANES`` = 1, as built) the band build and four passes take 37,910 cycles from the first mean-response
 word to the last symbol, as measured by the testbench's workload run.
 
-The receive buffers hold body n from T to 52,380 + T, and body n+2 arrives at 100,000 + T, so the two
-buffers never stall the body stream. The weight RAMs serve body n until 52,380 + T, and the responses of
-body n+1 start at 64,470 + T, so they never stall the responses either. The binding limit is the pair of
+The receive buffers hold body n from T to 55,190 + T, and body n+2 arrives at 100,000 + T, so the two
+buffers never stall the body stream. The weight RAMs serve body n until 55,190 + T, and the responses of
+body n+1 start at 67,280 + T, so they never stall the responses either. The binding limit is the pair of
 settings copies: body n holds its copy until its last symbol, and the interpolator needs a free copy for
-body n+2 at about 112,420. The longest turnaround without a stall is therefore about 60,000 cycles
+body n+2 at about 115,230. The longest turnaround without a stall is therefore about 60,000 cycles
 (1.2 frames). Beyond it the interpolator waits, and once all three response RAMs are held a head is
 dropped (``HEAD_DROPPED``).
 

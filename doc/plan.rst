@@ -61,9 +61,11 @@ Each tap is, for the I and Q components separately::
 ``>>>`` is an arithmetic shift right, so every division in this page rounds toward minus infinity.
 ``|acc|`` is at most 255 * 512, so ``h`` always fits 16 bits.
 
-The correlator runs 32 rounds of 255 reads with 8 accumulators, round r giving taps 8r to 8r+7 (tap 255
-does not exist), and writes tap tau to a response RAM at address tau as ``{I[15:0], Q[15:0]}``. After each round the
-eight taps are written out over eight cycles, so one head takes 8,419 cycles. The three response RAMs rotate, so that the correlator writes one while the
+The correlator runs 43 rounds of 255 reads with six accumulators, round r giving taps 6r to 6r+5 (tap 255
+does not exist), and writes tap tau to a response RAM at address tau as ``{I[15:0], Q[15:0]}``. After each
+round the six taps are shifted out over six cycles, which also clears the accumulators for the next round,
+and a head begins with one such clearing shift, so one head takes 11,230 cycles. The three response RAMs
+rotate, so that the correlator writes one while the
 interpolator reads the other two.
 
 Interpolator

@@ -101,9 +101,9 @@ copy of the RTL (the diffs are in ``tests/cases/mutants``), and all twelve runs 
   stall only when the last word of a tap block waits for ``tap_ready``. The empty slot carries phase 0,
   so it neither loads ``keep_a`` or ``keep_b`` nor releases a word, and the gated clock stops when the
   block ends.
-- 94 lets ``acc_i[5]`` accumulate in the cycles of a correlation that have neither a valid sample nor the
-  write-out shift. The next round starts with ``accumulate_first``, which reloads every accumulator, so
-  that value is never written out.
+- 94 lets ``acc_i[5]`` add the stale sample while the read sequencer is idle. The write-out at the end
+  of each round shifts zeros in behind the taps, so every round starts from cleared accumulators and that
+  value never reaches a port.
 - 97 keeps the band builder's clock gate open, which only costs power.
 
 Since the ports cannot show them, the rules that these mutants break are checked inside the block by
@@ -117,8 +117,8 @@ band builder clock         no edge of its gated clock later than 64 cycles after
                            a response block
 interpolator pipeline      the valid tags of the five stages count the operations issued and not
                            yet retired
-correlator accumulators    without a valid sample an accumulator holds, or takes its neighbour's
-                           value during the write-out
+correlator accumulators    without a valid sample an accumulator holds, or during the write-out
+                           takes its neighbour's value, the last one taking zero
 =========================  =======================================================================
 
 A check fails the run through ``ceq_tb``'s own failure path and names the instance. The checks start
@@ -135,8 +135,8 @@ mutant   run             first failure
                          write (cycle 67,490)
 92       backpressure    ``u_interp``: 1 valid tags in the interpolator pipeline for 0
                          operations in flight (cycle 65,471)
-94       workload        ``u_hdr_corr``: accumulator 5 changed to (-291, 1006) without a valid
-                         sample, expected (48577, 1006) (cycle 55,000)
+94       workload        ``u_hdr_corr``: accumulator 5 changed to (865, 0) without a valid
+                         sample, expected (0, 0) (cycle 55,000)
 97       workload        ``u_band.u_clock_gate.u_gate``: band builder clock running with no
                          response in the band builder (cycle 7)
 =======  ==============  =====================================================================
