@@ -489,6 +489,30 @@ Pins are grouped by interface: the test pins, the DFT engine's data, the clock a
 the synchronizer from south to north on the west edge, the demapper on the east edge level with the
 channel, and ``aclk``, ``aresetn`` and the AXI pins on the north edge over the west strip.
 
+Release 1.1 keeps this arrangement for any outline, and ``make outline`` derives the outline from the
+synthesized netlist at the RTL freeze. It counts the cells as the floorplan holds them, with every flop
+replaced by its scan equivalent, one tie cell per constant input and without the ABC buffers, adds the
+macros, and sizes the core for 56% on a 1.25:1 die in whole rows and sites. The lane rows stay flush
+with the east edge and the west strip hangs from the top of the core, so a smaller core only narrows the
+column between them, from 243 um at the outline above to 149 um at 0.75 and 129 um at 0.70 times its
+cell area. That still holds the TopMetal1 pair and the wiring from the register file and the correlator
+into the channel. The clock, tap and synchronizer pins keep their distance from the top of the strip,
+the DFT engine's pins take the rest of the west edge above the test pins, and the demapper pins are
+centred on the channel.
+
+Global placement left release 1.0's output logic in the middle of the channel, about 1,600 um from the
+demapper pins, and the east end of the channel empty. We therefore spread the output registers
+(``u_out`` and ``u_symbol_skid``), in their own order, over the east end of the channel level with the
+demapper pins and hold them there through global placement, which places the output logic around them.
+They are released for resizing and detailed placement. The placer's regions could not be used, because
+with macros in the core it diverges on any region. The correlator, the interpolator and the lane already
+sit by their memories and ports without a guide. In a trial placement of the release 1.0 netlist in the
+outline for 0.75 of its cell area, the guide lowered the placer's weighted routing congestion from 1.125
+to 1.095 and raised the worst placed slack from +0.15 to +0.24 ns, at 10% more wirelength.
+
+Note that 17.5 um is not on the site and row grid, so the floorplan moves the core's corner to
+(17.76, 18.9) um and builds one row and one site column fewer than the table above gives.
+
 Power grid
 ----------
 

@@ -72,6 +72,10 @@ export PDN_TCL = $(CEQ_ROOT)/flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# The output registers are spread over the east end of the channel, level with the demapper pins, and held there
+# through global placement (regions make the placer diverge with macros in the core)
+export PRE_GLOBAL_PLACE_TCL = $(CEQ_ROOT)/flow/unit_guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(CEQ_ROOT)/flow/unit_guides_release.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CEQ_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(CEQ_ROOT)/flow/pre_resize.tcl
 export PRE_IO_PLACEMENT_TCL = $(CEQ_ROOT)/flow/pins.tcl

@@ -125,3 +125,12 @@ foreach {upper lower} $strip_order pair_top $pair_tops gap [list $correlator_gap
   place_macro $upper $small_x $upper_y R0
   place_macro $lower $small_x $lower_y MX
 }
+
+# Column left between the strip and the lane rows
+set strip_right [expr {$small_x + [macro_width [lindex $strip_order 0]]}]
+set lane_left [ord::dbu_to_microns [[[lindex $north_row 0] getBBox] xMin]]
+set column [expr {$lane_left - $strip_right}]
+if {$column <= 0 || $lower_y < $core_bottom} {
+  utl::error FLW 906 "The west strip does not fit beside the lane rows (column of $column um)"
+}
+puts "Column between the west strip and the lane rows: [format %.2f $column] um"
