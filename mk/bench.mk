@@ -16,7 +16,7 @@ BENCH_SHELL = build() { \
 	passed() { [ "$$(grep -v '^- ' "$$1" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$$1"; }
 
 .PHONY: vectors_lanes2 bench_lanes2_build bench_lanes2 bench_lanes2_bad bench_internal_build bench_internal \
-	bench_internal_bad
+	bench_internal_bad recip_check recip_check_bad
 
 # Two lanes
 
@@ -72,7 +72,8 @@ bench_internal: bench_internal_build
 BENCH_MUTANTS = 13_weight_read_in_write:+test=workload:read.enable.high.during.a.write \
 	92_compare_valid_stall:+test=backpressure,+seed=3:valid.tags.in.the.interpolator.pipeline \
 	94_accumulator_idle:+test=workload:changed.to.*without.a.valid.sample \
-	97_band_gate_open:+test=workload:band.builder.clock.running
+	97_band_gate_open:+test=workload:band.builder.clock.running \
+	band_carrier_wrap:+test=malformed_dft:written.to.carrier
 
 bench_internal_bad:
 	$(BENCH_SHELL); status=0; \
@@ -89,3 +90,25 @@ bench_internal_bad:
 	    echo "bench_internal_bad: mutant $$name was not refused by its check"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Reciprocal, every divisor from 2^15 to 2^16 - 1 against floor(2^31 / Dn), at the latency that the band
+# builder's delay lines assume
+
+RECIP_LATENCY = $(shell sed -n 's/^ *localparam int RECIP_LATENCY = \([0-9]*\);.*/\1/p' $(CEQ_ROOT)/rtl/ceq_band.sv)
+RECIP_SHELL = recip() { \
+	  [ -n "$(RECIP_LATENCY)" ] || { echo "no RECIP_LATENCY in rtl/ceq_band.sv"; return 1; }; \
+	  mkdir -p "$$1" && (cd $(CEQ_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module ceq_recip_tb -GLATENCY=$(RECIP_LATENCY) -j 2 --Mdir "$$1/obj" -o recip \
+	    tests/cases/recip/ceq_recip_tb.sv "$$2" > "$$1/build.log" 2>&1) || { tail -40 "$$1/build.log"; return 1; }; \
+	  "$$1/obj/recip" > "$$1/run.log" 2>&1; grep "^RECIP\|^divisor" "$$1/run.log"; \
+	  [ "$$(grep -v '^- ' "$$1/run.log" | tail -n 1 | cut -d: -f1)" = "RECIP PASS" ]; }
+
+recip_check:
+	$(RECIP_SHELL); recip $(BENCH_OUT)/recip $(CEQ_ROOT)/rtl/ceq_recip.sv
+
+# Without its case for Dn = 2^15 the first stage is wrong for that divisor alone
+recip_check_bad:
+	$(RECIP_SHELL); folder=$(BENCH_OUT)/recip_bad; rm -rf $$folder; mkdir -p $$folder; cp -r $(CEQ_ROOT)/rtl $$folder/; \
+	patch -s -p0 -d $$folder < $(CEQ_ROOT)/tests/cases/mutants/recip_minimum_divisor.diff || exit 1; \
+	if recip $$folder $$folder/rtl/ceq_recip.sv || ! grep -q "^RECIP FAIL: 2 of 65536" $$folder/run.log; then \
+	  echo "recip_check_bad: the mutant was not refused as expected, see $$folder/run.log"; exit 1; fi

@@ -23,9 +23,9 @@ module ceq_band (
     output logic        band_busy
 );
 
-    localparam int RECIP_LATENCY = 9;
-    localparam int RECIP_INDEX = 4 + RECIP_LATENCY;
-    localparam int DELAY = RECIP_INDEX + 1;
+    localparam int RECIP_LATENCY = 4;
+    localparam int RECIP_INDEX = 3 + RECIP_LATENCY;
+    localparam int WRITE_INDEX = RECIP_INDEX + 3;
 
     logic gated_clk;
     logic band_active;
@@ -41,42 +41,64 @@ module ceq_band (
 
     // Word tags along the pipeline
 
-    logic        valid [DELAY+3];
-    logic        kind [DELAY+3];
-    logic [11:0] carrier [DELAY+3];
-    logic signed [24:0] operand_real [DELAY+1];
-    logic signed [24:0] operand_imag [DELAY+1];
+    // Frame control numbers the words of every block from carrier 0 without gaps, so only the first
+    // word is marked and the carrier is counted again at the write.
+    logic        valid [WRITE_INDEX+1];
+    logic        kind [WRITE_INDEX+1];
+    logic        first [WRITE_INDEX+1];
+    logic signed [23:0] operand_real [RECIP_INDEX+1];
+    logic signed [23:0] operand_imag [RECIP_INDEX+1];
 
     always_ff @(posedge gated_clk) begin
         if (!reset_n) begin
-            for (int i = 0; i < DELAY + 3; i++) begin
+            for (int i = 0; i < WRITE_INDEX + 1; i++) begin
                 valid[i] <= 1'b0;
             end
         end else begin
             valid[0] <= response_valid;
-            for (int i = 1; i < DELAY + 3; i++) begin
+            for (int i = 1; i < WRITE_INDEX + 1; i++) begin
                 valid[i] <= valid[i-1];
             end
         end
     end
 
-    // The half difference goes on as it is, the mean as H and -Hq for conj(H)
     always_ff @(posedge gated_clk) begin
         kind[0] <= response_kind;
-        carrier[0] <= response_carrier;
-        operand_real[0] <= 25'($signed(response_data[47:24]));
-        operand_imag[0] <= response_kind ? 25'($signed(response_data[23:0])) : -25'($signed(response_data[23:0]));
-        for (int i = 1; i < DELAY + 3; i++) begin
+        first[0] <= response_carrier == 12'd0;
+        operand_real[0] <= $signed(response_data[47:24]);
+        operand_imag[0] <= $signed(response_data[23:0]);
+        for (int i = 1; i < WRITE_INDEX + 1; i++) begin
             kind[i] <= kind[i-1];
-            carrier[i] <= carrier[i-1];
+            first[i] <= first[i-1];
         end
-        for (int i = 1; i < DELAY + 1; i++) begin
+        for (int i = 1; i < RECIP_INDEX + 1; i++) begin
             operand_real[i] <= operand_real[i-1];
             operand_imag[i] <= operand_imag[i-1];
         end
     end
 
     // Stage 1, partial squares with 12-bit halves
+
+    // Square of a 12-bit half from its partial-product bits, each product x[i] x[j] taken once
+    function automatic logic [23:0] square(input logic [11:0] value, input logic signed_value);
+        logic [23:0] sum;
+
+        sum = '0;
+        for (int i = 0; i < 11; i++) begin
+            sum = sum + (24'(value[i]) << (2 * i));
+            for (int j = i + 1; j < 11; j++) begin
+                sum = sum + (24'(value[i] & value[j]) << (i + j + 1));
+            end
+        end
+        if (value[11]) begin
+            if (signed_value) begin
+                sum = sum + 24'h400000 - (24'(value[10:0]) << 12);
+            end else begin
+                sum = sum + 24'h400000 + (24'(value[10:0]) << 12);
+            end
+        end
+        return sum;
+    endfunction
 
     logic signed [11:0] real_high;
     logic [11:0]        real_low;
@@ -92,9 +114,9 @@ module ceq_band (
     assign imag_low = response_data[11:0];
 
     always_ff @(posedge gated_clk) begin
-        square_high <= 24'(real_high * real_high) + 24'(imag_high * imag_high);
+        square_high <= square(real_high, 1'b1) + square(imag_high, 1'b1);
         square_cross <= 25'(real_high * $signed({1'b0, real_low})) + 25'(imag_high * $signed({1'b0, imag_low}));
-        square_low <= 25'(real_low * real_low) + 25'(imag_low * imag_low);
+        square_low <= 25'(square(real_low, 1'b0)) + 25'(square(imag_low, 1'b0));
     end
 
     // Stage 2, P = Hi^2 + Hq^2
@@ -102,7 +124,7 @@ module ceq_band (
     logic [47:0] power;
 
     always_ff @(posedge gated_clk) begin
-        power <= ((48'(square_high) << 24) + (48'(square_cross) <<< 13) + 48'(square_low));
+        power <= (48'(square_high) << 24) + (48'(square_cross) <<< 13) + 48'(square_low);
     end
 
     // Stage 3, D = P + NOISE_VAR
@@ -115,12 +137,15 @@ module ceq_band (
         power_3 <= power;
     end
 
-    // Stage 4, leading zeros of D
+    // Stage 4, leading zeros of D, normalized Dn and Pn
 
+    // D = 0 needs no flag, because P and H are then zero, and so are W and b whatever R is
     logic [5:0]  zeros;
-    logic [5:0]  leading_zeros;
-    logic [47:0] denominator_4;
-    logic [47:0] power_4;
+    logic [47:0] denominator_shifted;
+    logic [47:0] power_shifted;
+    logic [15:0] normal_denominator;
+    logic [15:0] normal_power;
+    logic [5:0]  normal_zeros;
 
     always_comb begin
         zeros = 6'd48;
@@ -131,29 +156,13 @@ module ceq_band (
         end
     end
 
-    always_ff @(posedge gated_clk) begin
-        leading_zeros <= zeros;
-        denominator_4 <= denominator;
-        power_4 <= power_3;
-    end
-
-    // Stage 5, normalized Dn and Pn
-
-    logic [47:0] denominator_shifted;
-    logic [47:0] power_shifted;
-    logic [15:0] normal_denominator;
-    logic [15:0] normal_power;
-    logic [5:0]  zeros_5;
-    logic        denominator_zero;
-
-    assign denominator_shifted = denominator_4 << leading_zeros;
-    assign power_shifted = power_4 << leading_zeros;
+    assign denominator_shifted = denominator << zeros;
+    assign power_shifted = power_3 << zeros;
 
     always_ff @(posedge gated_clk) begin
         normal_denominator <= denominator_shifted[47:32];
         normal_power <= power_shifted[47:32];
-        zeros_5 <= leading_zeros;
-        denominator_zero <= (leading_zeros == 6'd48);
+        normal_zeros <= zeros;
     end
 
     // Reciprocal
@@ -161,7 +170,6 @@ module ceq_band (
     logic [16:0] reciprocal;
     logic [15:0] normal_power_delay [RECIP_LATENCY];
     logic [5:0]  zeros_delay [RECIP_LATENCY];
-    logic        zero_delay [RECIP_LATENCY];
 
     ceq_recip u_recip (
         .clk      (gated_clk),
@@ -171,147 +179,137 @@ module ceq_band (
 
     always_ff @(posedge gated_clk) begin
         normal_power_delay[0] <= normal_power;
-        zeros_delay[0] <= zeros_5;
-        zero_delay[0] <= denominator_zero;
+        zeros_delay[0] <= normal_zeros;
         for (int i = 1; i < RECIP_LATENCY; i++) begin
             normal_power_delay[i] <= normal_power_delay[i-1];
             zeros_delay[i] <= zeros_delay[i-1];
-            zero_delay[i] <= zero_delay[i-1];
         end
     end
 
-    // Stage W0, R or L as the multiplier, registered so that the reciprocal does not fan out
+    // Stage W0, R or L as the multiplier. This is the reciprocal's output register, and it keeps the
+    // quotient from fanning out into the multipliers.
 
-    logic [16:0] multiplier;
-    logic [16:0] reciprocal_w0;
-    logic [15:0] normal_power_w0;
-    logic [5:0]  zeros_w0;
-    logic        zero_w0;
+    logic [16:0]        multiplier_w0;
+    logic signed [23:0] operand_real_w0;
+    logic signed [24:0] operand_imag_w0;
+    logic [15:0]        normal_power_w0;
+    logic [5:0]         zeros_w0;
 
+    // The half difference goes on as it is, the mean as H and -Hq for conj(H)
     always_ff @(posedge gated_clk) begin
-        multiplier <= kind[RECIP_INDEX] ? {2'b0, level} : reciprocal;
-        reciprocal_w0 <= reciprocal;
+        multiplier_w0 <= kind[RECIP_INDEX] ? {2'b0, level} : reciprocal;
+        operand_real_w0 <= operand_real[RECIP_INDEX];
+        operand_imag_w0 <= kind[RECIP_INDEX] ? 25'(operand_imag[RECIP_INDEX]) : -25'(operand_imag[RECIP_INDEX]);
         normal_power_w0 <= normal_power_delay[RECIP_LATENCY-1];
         zeros_w0 <= zeros_delay[RECIP_LATENCY-1];
-        zero_w0 <= zero_delay[RECIP_LATENCY-1];
     end
 
-    // Stage W1, partial products of the operand with R or L, the operand split into a signed high
-    // byte and two unsigned bytes to keep the multipliers short
+    // Stage W1, the channel state product, and the operand times R or L in a signed high half and an
+    // unsigned low half
 
-    logic signed [17:0] multiplier_signed;
-    logic signed [24:0] operand_real_w;
-    logic signed [24:0] operand_imag_w;
-    logic signed [26:0] real_part [3];
-    logic signed [26:0] imag_part [3];
-    logic [24:0]        state_part [2];
+    logic signed [17:0] multiplier;
+    logic signed [29:0] real_part [2];
+    logic signed [29:0] imag_part [2];
+    logic [32:0]        state_full;
+    logic [13:0]        state_part;
     logic [5:0]         zeros_w1;
-    logic               zero_w1;
 
-    assign multiplier_signed = $signed({1'b0, multiplier});
-    assign operand_real_w = operand_real[DELAY];
-    assign operand_imag_w = operand_imag[DELAY];
+    assign multiplier = $signed({1'b0, multiplier_w0});
+    assign state_full = normal_power_w0 * multiplier_w0;
 
     always_ff @(posedge gated_clk) begin
-        real_part[2] <= 27'($signed(operand_real_w[24:16]) * multiplier_signed);
-        real_part[1] <= 27'($signed({1'b0, operand_real_w[15:8]}) * multiplier_signed);
-        real_part[0] <= 27'($signed({1'b0, operand_real_w[7:0]}) * multiplier_signed);
-        imag_part[2] <= 27'($signed(operand_imag_w[24:16]) * multiplier_signed);
-        imag_part[1] <= 27'($signed({1'b0, operand_imag_w[15:8]}) * multiplier_signed);
-        imag_part[0] <= 27'($signed({1'b0, operand_imag_w[7:0]}) * multiplier_signed);
-        state_part[1] <= normal_power_w0[15:8] * reciprocal_w0;
-        state_part[0] <= normal_power_w0[7:0] * reciprocal_w0;
+        real_part[1] <= 30'($signed(operand_real_w0[23:12]) * multiplier);
+        real_part[0] <= 30'($signed({1'b0, operand_real_w0[11:0]}) * multiplier);
+        imag_part[1] <= 30'($signed(operand_imag_w0[24:12]) * multiplier);
+        imag_part[0] <= 30'($signed({1'b0, operand_imag_w0[11:0]}) * multiplier);
+        state_part <= state_full[32:19];
         zeros_w1 <= zeros_w0;
-        zero_w1 <= zero_w0;
     end
 
-    // Stage W2, full products, shift amounts and the channel state
+    // Stage W2, full products, shift amount and the channel state
 
-    logic signed [41:0] real_product;
-    logic signed [41:0] imag_product;
-    logic               shift_left;
+    // Every scaling is done as a right shift of the product times 2^14, by 14 + s for W and 14 + e for
+    // S, limited to 0 to 54. A product has at most 41 bits, so 54 leaves only its sign, and 0 is a left
+    // shift by 14, which already saturates every nonzero product.
+    logic signed [40:0] real_product;
+    logic signed [40:0] imag_product;
     logic [5:0]         shift_amount;
     logic [11:0]        channel_state;
-    logic               zero_w2;
-    logic signed [7:0]  weight_exponent;
+    logic signed [7:0]  weight_amount;
+    logic signed [7:0]  slope_amount;
+    logic signed [7:0]  word_amount;
 
-    assign weight_exponent = 8'sd63 - $signed({2'b0, zeros_w1}) - $signed({2'b0, weight_shift});
-
-    logic [32:0]        state_product;
-
-    assign state_product = (33'(state_part[1]) << 8) + 33'(state_part[0]);
+    assign weight_amount = 8'sd77 - $signed({2'b0, zeros_w1}) - $signed({2'b0, weight_shift});
+    assign slope_amount = (weight_shift > 6'd13) ? $signed({2'b0, weight_shift}) + 8'sd1 : 8'sd14;
+    assign word_amount = kind[RECIP_INDEX+2] ? slope_amount : weight_amount;
 
     always_ff @(posedge gated_clk) begin
-        real_product <= (42'(real_part[2]) <<< 16) + (42'(real_part[1]) <<< 8) + 42'(real_part[0]);
-        imag_product <= (42'(imag_part[2]) <<< 16) + (42'(imag_part[1]) <<< 8) + 42'(imag_part[0]);
-        channel_state <= (state_product[32:19] > 14'd4095) ? 12'd4095 : state_product[30:19];
-        zero_w2 <= zero_w1;
-        if (kind[DELAY+1]) begin
-            shift_left <= 1'b0;
-            shift_amount <= (weight_shift > 6'd13) ? 6'(weight_shift - 6'd13) : 6'd0;
-        end else if (weight_exponent < 0) begin
-            shift_left <= 1'b1;
-            shift_amount <= (weight_exponent < -8'sd14) ? 6'd14 : 6'(-weight_exponent);
+        real_product <= (41'(real_part[1]) <<< 12) + 41'(real_part[0]);
+        imag_product <= (41'(imag_part[1]) <<< 12) + 41'(imag_part[0]);
+        channel_state <= (state_part > 14'd4095) ? 12'd4095 : state_part[11:0];
+        if (word_amount < 0) begin
+            shift_amount <= '0;
+        end else if (word_amount > 8'sd54) begin
+            shift_amount <= 6'd54;
         end else begin
-            shift_left <= 1'b0;
-            shift_amount <= 6'(weight_exponent);
+            shift_amount <= 6'(word_amount);
         end
     end
 
     // Stage W3, shift, saturate and write
 
-    function automatic logic signed [55:0] scale(input logic signed [41:0] value, input logic left, input logic [5:0] amount);
-        if (left) begin
-            return 56'(value) <<< amount;
-        end
-        return 56'(value) >>> amount;
-    endfunction
+    function automatic logic [13:0] scale(input logic signed [40:0] value, input logic [5:0] amount,
+                                          input logic narrow);
+        logic signed [54:0] shifted;
 
-    function automatic logic [13:0] saturate(input logic signed [55:0] value, input logic narrow);
-        logic signed [55:0] high;
-        logic signed [55:0] low;
-        high = narrow ? 56'sd2047 : 56'sd8191;
-        low = narrow ? -56'sd2048 : -56'sd8192;
-        if (value > high) begin
-            return 14'(high);
+        shifted = $signed({value, 14'b0}) >>> amount;
+        if (narrow) begin
+            if (shifted[54:11] != {44{shifted[54]}}) begin
+                return shifted[54] ? 14'h3800 : 14'h07ff;
+            end
+        end else if (shifted[54:13] != {42{shifted[54]}}) begin
+            return shifted[54] ? 14'h2000 : 14'h1fff;
         end
-        if (value < low) begin
-            return 14'(low);
-        end
-        return 14'(value);
+        return shifted[13:0];
     endfunction
 
     logic [13:0] real_result;
     logic [13:0] imag_result;
 
-    assign real_result = saturate(scale(real_product, shift_left, shift_amount), kind[DELAY+2]);
-    assign imag_result = saturate(scale(imag_product, shift_left, shift_amount), kind[DELAY+2]);
+    assign real_result = scale(real_product, shift_amount, kind[WRITE_INDEX]);
+    assign imag_result = scale(imag_product, shift_amount, kind[WRITE_INDEX]);
 
     always_ff @(posedge gated_clk) begin
         if (!reset_n) begin
             weight_write <= 1'b0;
         end else begin
-            weight_write <= valid[DELAY+2];
+            weight_write <= valid[WRITE_INDEX];
         end
     end
 
+    // The lane writes only the fields of the word's kind, so W and S share their registers and the fields
+    // of the other kind carry values that are never written
+    logic [13:0] weight_real;
+    logic [13:0] weight_imag;
+    logic [11:0] weight_state;
+
     always_ff @(posedge gated_clk) begin
-        weight_carrier <= carrier[DELAY+2];
-        weight_kind <= kind[DELAY+2];
-        if (kind[DELAY+2]) begin
-            weight_data <= {28'b0, real_result[11:0], imag_result[11:0], 12'b0};
-        end else if (zero_w2) begin
-            weight_data <= '0;
-        end else begin
-            weight_data <= {real_result, imag_result, 24'b0, channel_state};
+        if (valid[WRITE_INDEX]) begin
+            weight_carrier <= first[WRITE_INDEX] ? 12'd0 : weight_carrier + 12'd1;
         end
+        weight_kind <= kind[WRITE_INDEX];
+        weight_real <= real_result;
+        weight_imag <= imag_result;
+        weight_state <= channel_state;
     end
+
+    assign weight_data = {weight_real, weight_imag, weight_real[11:0], weight_imag[11:0], weight_state};
 
     // Activity
 
     always_comb begin
         band_busy = 1'b0;
-        for (int i = 0; i < DELAY + 3; i++) begin
+        for (int i = 0; i < WRITE_INDEX + 1; i++) begin
             band_busy = band_busy | valid[i];
         end
     end

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-steps=(model_check model_check_bad path_excerpts_bad ci_function bench_lanes2 bench_lanes2_bad bench_internal bench_internal_bad ci_flow ci_early check_floorplan_bad outline_bad unit_operators_bad kit_update_bad reset_x reset_x_bad scan_sim_placed scan_sim_bad)
+steps=(model_check model_check_bad path_excerpts_bad ci_function bench_lanes2 bench_lanes2_bad bench_internal bench_internal_bad recip_check recip_check_bad ci_flow ci_early check_floorplan_bad outline_bad unit_operators_bad kit_update_bad reset_x reset_x_bad scan_sim_placed scan_sim_bad)
 passed=0
 failed=0
 missed=()

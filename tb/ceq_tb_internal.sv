@@ -7,6 +7,7 @@ package ceq_tb_internal;
 
   int macros_bound = 0;
   int band_gates_bound = 0;
+  int band_builders_bound = 0;
   int modules_bound = 0;
   bit on = 0;
 
@@ -54,8 +55,11 @@ module ceq_tb_internal_monitor (
       if (ceq_tb_internal::band_gates_bound != 1)
         ceq_tb.fail($sformatf("band builder clock check bound to %0d clock gates, expected 1",
                               ceq_tb_internal::band_gates_bound));
+      if (ceq_tb_internal::band_builders_bound != 1)
+        ceq_tb.fail($sformatf("band builder carrier check bound %0d times, expected 1",
+                              ceq_tb_internal::band_builders_bound));
       ceq_tb_internal::on = 1;
-      $display("internal checks: SRAM enables of %0d macros, band builder clock gate, interpolator and correlator pipelines",
+      $display("internal checks: SRAM enables of %0d macros, band builder clock gate and carriers, interpolator and correlator pipelines",
                ceq_tb_internal::macros_bound);
     end
   end
@@ -117,6 +121,44 @@ module ceq_tb_gate_check (
   always @(posedge gated_clock) begin
     if (band_gate && ceq_tb.u_internal.judging() && ceq_tb.u_internal.band_idle())
       ceq_tb.fail($sformatf("%m: band builder clock running with no response in the band builder"));
+  end
+
+endmodule
+
+// Every weight word goes to the carrier of the response word that made it. The band builder counts the
+// carriers of a block again from its first word, so a gap or a block that does not start at carrier 0 would
+// shift the words of the whole block.
+module ceq_tb_band_check (
+  input logic        clk,
+  input logic        reset_n,
+  input logic        response_valid,
+  input logic [11:0] response_carrier,
+  input logic        weight_write,
+  input logic [11:0] weight_carrier
+);
+
+  logic [11:0] entered [$];
+  logic [11:0] expected;
+
+  initial ceq_tb_internal::band_builders_bound++;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      entered.delete();
+    end else begin
+      if (weight_write) begin
+        if (entered.size() == 0) begin
+          if (ceq_tb.u_internal.judging())
+            ceq_tb.fail($sformatf("%m: weight word written to carrier %0d with no response word in the band builder",
+                                  weight_carrier));
+        end else begin
+          expected = entered.pop_front();
+          if (ceq_tb.u_internal.judging() && weight_carrier != expected)
+            ceq_tb.fail($sformatf("%m: weight word of carrier %0d written to carrier %0d", expected, weight_carrier));
+        end
+      end
+      if (response_valid) entered.push_back(response_carrier);
+    end
   end
 
 endmodule
@@ -213,5 +255,6 @@ bind RM_IHPSG13_1P_2048x64_c2_bm_bist ceq_tb_sram_check u_sram_check (
 bind RM_IHPSG13_1P_256x32_c2_bm_bist ceq_tb_sram_check u_sram_check (
   .clock(A_CLK), .memory_enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN));
 bind sg13g2_slgcp_1 ceq_tb_gate_check u_gate_check (.gated_clock(GCLK));
+bind ceq_band ceq_tb_band_check u_band_check (.*);
 bind ceq_interp ceq_tb_interp_check u_interp_check (.*);
 bind ceq_hdr_corr ceq_tb_corr_check u_corr_check (.*);
