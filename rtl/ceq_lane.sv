@@ -2,7 +2,9 @@
 // the carrier being equalized, so the leakage of k-1, k+1 and k+2 (previous-pass decisions) and
 // the product W x Y' are formed before the carrier enters the loop. The loop holds only the k-2
 // term of the current pass and spans four stages, so a decision reaches carrier k+2 as it enters.
-// New carriers stop issuing when the output has no room, and carriers in flight always complete.
+// A slot's words stay two cycles in the read registers, so the entry uses them in both cycles and
+// forms its products in halves. New carriers stop issuing when the output has no room, and carriers
+// in flight always complete.
 
 module ceq_lane #(
     parameter int LANE = 0,
@@ -164,8 +166,9 @@ module ceq_lane #(
     logic [BANKS-1:0] rx_select [2];
     logic             rx_write [2];
     logic [10:0]      rx_address [2];
-    logic [63:0]      rx_write_data [2];
+    logic [7:0]       rx_decision [2];
     logic             rx_full_mask [2];
+    logic [47:0]      rx_body_data;
     logic [BANKS-1:0] weight_select;
     logic             weight_ram_write;
     logic [10:0]      weight_ram_address;
@@ -206,32 +209,33 @@ module ceq_lane #(
         end
     end
 
+    // Write data and masks load in every cycle. A read ignores them, and a decision write-back
+    // masks off everything above bit 8, so the body data can share one register.
     always_ff @(posedge gated_clk) begin
         for (int b = 0; b < 2; b++) begin
             if (write_back && buffer == b[0]) begin
                 rx_write[b] <= 1'b1;
                 rx_address[b] <= write_back_address[10:0];
-                rx_write_data[b] <= {55'b0, 1'b1, write_back_decision};
-                rx_full_mask[b] <= 1'b0;
             end else if (issue && buffer == b[0]) begin
                 rx_write[b] <= 1'b0;
                 rx_address[b] <= slot_address[10:0];
             end else begin
                 rx_write[b] <= 1'b1;
                 rx_address[b] <= body_address[10:0];
-                rx_write_data[b] <= {body_data, 16'b0};
-                rx_full_mask[b] <= 1'b1;
             end
+            rx_decision[b] <= (write_back && buffer == b[0]) ? write_back_decision : 8'b0;
+            rx_full_mask[b] <= !(write_back && buffer == b[0]);
         end
+        rx_body_data <= body_data;
         if (issue) begin
             weight_ram_write <= 1'b0;
             weight_ram_address <= slot_address[10:0];
         end else begin
             weight_ram_write <= 1'b1;
             weight_ram_address <= weight_address[10:0];
-            weight_ram_data <= weight_data;
-            weight_ram_kind <= weight_kind;
         end
+        weight_ram_data <= weight_data;
+        weight_ram_kind <= weight_kind;
     end
 
     // Memories
@@ -246,7 +250,7 @@ module ceq_lane #(
             .select     (rx_select[0][bank]),
             .write      (rx_write[0]),
             .address    (rx_address[0]),
-            .write_data (rx_write_data[0]),
+            .write_data ({rx_body_data, 7'b0, !rx_full_mask[0], rx_decision[0]}),
             .write_mask (rx_full_mask[0] ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0000_0000_0000_01FF),
             .read_data  (rx_read[0][bank])
         );
@@ -268,7 +272,7 @@ module ceq_lane #(
             .select     (rx_select[1][bank]),
             .write      (rx_write[1]),
             .address    (rx_address[1]),
-            .write_data (rx_write_data[1]),
+            .write_data ({rx_body_data, 7'b0, !rx_full_mask[1], rx_decision[1]}),
             .write_mask (rx_full_mask[1] ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0000_0000_0000_01FF),
             .read_data  (rx_read[1][bank])
         );
@@ -290,7 +294,9 @@ module ceq_lane #(
     // Slot pipeline up to the read registers
 
     logic        slot_valid [3];
-    logic [11:0] slot_position [3];
+    logic        entry_valid [2];
+    logic        entry_carrier [2];
+    logic [11:0] read_address;
 
     always_ff @(posedge gated_clk) begin
         if (!reset_n) begin
@@ -304,13 +310,18 @@ module ceq_lane #(
         end
     end
 
+    // Slots enter the window in address order, so the address of the word in the read registers
+    // is counted here rather than carried along with each slot
     always_ff @(posedge gated_clk) begin
-        slot_position[0] <= slot;
-        slot_position[1] <= slot_position[0];
-        slot_position[2] <= slot_position[1];
+        if (pass_start) begin
+            read_address <= FIRST_POSITION - 12'd2;
+        end else if (entry_valid[0]) begin
+            read_address <= read_address + 12'd1;
+        end
     end
 
-    // Slot word, the other lane's edge carriers before the first and after the last address
+    // Slot word, the other lane's edge carriers before the first and after the last address.
+    // The two slots before address 0 count as addresses 4,094 and 4,095.
 
     logic [63:0] rx_word;
     logic [63:0] weight_word;
@@ -320,11 +331,11 @@ module ceq_lane #(
     logic        slot_phantom;
     logic        slot_edge;
 
-    assign slot_bank = (BANKS == 2) ? 12'(slot_position[2] - 12'd2) >= 12'd2048 : 1'b0;
+    assign slot_bank = (BANKS == 2) ? read_address[11] : 1'b0;
     assign rx_word = rx_read_q[buffer][slot_bank];
     assign weight_word = weight_read_q[slot_bank];
-    assign slot_phantom = slot_position[2] < 12'd2 || slot_position[2] >= 12'(WORDS + 2);
-    assign slot_edge = (HAS_LOWER && slot_position[2] < 12'd2) || (HAS_UPPER && slot_position[2] >= 12'(WORDS + 2));
+    assign slot_phantom = read_address >= 12'(WORDS);
+    assign slot_edge = slot_phantom && ((HAS_LOWER && read_address[11]) || (HAS_UPPER && !read_address[11]));
 
     always_comb begin
         slot_decision = rx_word[8] ? rx_word[7:0] : 8'b0;
@@ -333,29 +344,24 @@ module ceq_lane #(
             slot_slope = '0;
             slot_decision = '0;
             if (slot_edge) begin
-                slot_slope = edge_slope[slot_position[2][0]];
-                slot_decision = slot_position[2][0] ? edge_snapshot[7:0] : edge_snapshot[15:8];
+                slot_slope = edge_slope[read_address[0]];
+                slot_decision = read_address[0] ? edge_snapshot[7:0] : edge_snapshot[15:8];
             end
         end
     end
 
     // Slot entry. A carrier's leakage C2 x S x a with its previous-pass decision is the same
-    // wherever it is a neighbour, so it is formed once here as U (real) and V (imaginary).
-    // C1 is exactly 2 x C2, so the terms of k+1 and k-1 shift right by 10 instead of 11.
+    // wherever it is a neighbour, so it is formed once here, the real part in the first cycle of
+    // the slot and the imaginary part in the second. C1 is exactly 2 x C2, so the terms of k+1
+    // and k-1 shift right by 10 instead of 11.
 
-    logic               entry_valid [2];
-    logic               entry_carrier [2];
-    logic signed [16:0] product_real;
-    logic signed [16:0] product_imag;
-    logic signed [16:0] entry_product_real;
-    logic signed [16:0] entry_product_imag;
-    logic signed [16:0] held_product_imag;
-    logic [23:0]        entry_slope;
-    logic [11:0]        entry_address;
-    logic [47:0]        entry_y;
-    logic [27:0]        entry_weight;
-    logic [11:0]        entry_state;
-    logic signed [16:0] scale_operand;
+    logic               slot_first;
+    logic signed [3:0]  factor_real;
+    logic signed [3:0]  factor_imag;
+    logic signed [15:0] slope_real_product;
+    logic signed [15:0] slope_imag_product;
+    logic signed [16:0] product;
+    logic signed [16:0] entry_product;
     logic signed [27:0] scaled;
 
     always_ff @(posedge gated_clk) begin
@@ -367,39 +373,37 @@ module ceq_lane #(
         end else begin
             entry_valid[0] <= slot_valid[2];
             entry_valid[1] <= entry_valid[0];
-            entry_carrier[0] <= slot_valid[2] && slot_position[2] >= 12'd4;
+            entry_carrier[0] <= slot_valid[2] && read_address >= 12'd2 && read_address < 12'd4094;
             entry_carrier[1] <= entry_carrier[0];
         end
     end
 
-    assign product_real = 17'($signed(slot_slope[23:12]) * $signed(slot_decision[7:4]))
-                        - 17'($signed(slot_slope[11:0]) * $signed(slot_decision[3:0]));
-    assign product_imag = 17'($signed(slot_slope[11:0]) * $signed(slot_decision[7:4]))
-                        + 17'($signed(slot_slope[23:12]) * $signed(slot_decision[3:0]));
+    // Sr ar - Si ai in the first cycle, Sr ai + Si ar in the second
+    assign slot_first = slot_valid[2];
+    assign factor_real = slot_first ? slot_decision[7:4] : slot_decision[3:0];
+    assign factor_imag = slot_first ? slot_decision[3:0] : slot_decision[7:4];
+    assign slope_real_product = 16'($signed(slot_slope[23:12]) * factor_real);
+    assign slope_imag_product = 16'($signed(slot_slope[11:0]) * factor_imag);
+
+    // The first cycle subtracts, as an inverted term and a carry
+    assign product = 17'(slope_real_product) + (17'(slope_imag_product) ^ {17{slot_first}}) + 17'(slot_first);
 
     always_ff @(posedge gated_clk) begin
-        entry_product_real <= product_real;
-        entry_product_imag <= product_imag;
-        held_product_imag <= entry_product_imag;
-        entry_slope <= slot_slope;
-        entry_address <= slot_position[2] - 12'd2;
-        entry_y <= rx_word[63:16];
-        entry_weight <= weight_word[63:36];
-        entry_state <= weight_word[11:0];
+        entry_product <= product;
     end
 
-    assign scale_operand = entry_valid[1] ? held_product_imag : entry_product_real;
-    assign scaled = 28'(scale_operand * $signed(C2));
+    assign scaled = 28'(entry_product * $signed(C2));
 
-    // Neighbour window, index 0 is the carrier two ahead of the one being formed
+    // Neighbour window, index 0 is the carrier two ahead of the one being formed. It loads from the
+    // read registers in the second cycle of the slot. Of the scaled leakage only bits 27 to 10 are
+    // kept, which is all that the terms of k-1, k+1 and k+2 use.
 
-    logic signed [27:0] window_leak_real [4];
-    logic signed [27:0] window_leak_imag [4];
+    logic signed [17:0] window_leak_real [4];
+    logic signed [17:0] window_leak_imag [4];
     logic [23:0]        window_slope [5];
     logic [47:0]        window_y [3];
     logic [27:0]        window_weight [3];
     logic [11:0]        window_state [3];
-    logic [11:0]        window_address [3];
 
     always_ff @(posedge gated_clk) begin
         if (pass_start) begin
@@ -412,12 +416,11 @@ module ceq_lane #(
                 window_slope[i] <= '0;
             end
         end else if (entry_valid[0]) begin
-            window_leak_real[0] <= scaled;
-            window_slope[0] <= entry_slope;
-            window_y[0] <= entry_y;
-            window_weight[0] <= entry_weight;
-            window_state[0] <= entry_state;
-            window_address[0] <= entry_address;
+            window_leak_real[0] <= scaled[27:10];
+            window_slope[0] <= slot_slope;
+            window_y[0] <= rx_word[63:16];
+            window_weight[0] <= weight_word[63:36];
+            window_state[0] <= weight_word[11:0];
             for (int i = 1; i < 4; i++) begin
                 window_leak_real[i] <= window_leak_real[i-1];
                 window_leak_imag[i] <= window_leak_imag[i-1];
@@ -429,10 +432,9 @@ module ceq_lane #(
                 window_y[i] <= window_y[i-1];
                 window_weight[i] <= window_weight[i-1];
                 window_state[i] <= window_state[i-1];
-                window_address[i] <= window_address[i-1];
             end
         end else if (entry_valid[1]) begin
-            window_leak_imag[0] <= scaled;
+            window_leak_imag[0] <= scaled[27:10];
         end
     end
 
@@ -454,7 +456,8 @@ module ceq_lane #(
     end
 
     // Stages 4 and 5, Y' = Y less the leakage of k+2, k+1 and k-1, imaginary part first.
-    // The terms of k+1 and k+2 leak with -j and the term of k-1 with +j.
+    // The terms of k+1 and k+2 leak with -j and the term of k-1 with +j. The window holds the
+    // leakage already shifted by 10, and (x >>> 10) >>> 1 is exactly x >>> 11.
 
     logic signed [18:0] leak_far;
     logic signed [18:0] leak_next;
@@ -466,13 +469,13 @@ module ceq_lane #(
 
     always_comb begin
         if (stage[5]) begin
-            leak_far = 19'(window_leak_imag[0] >>> 11);
-            leak_next = 19'(window_leak_imag[1] >>> 10);
-            leak_previous = 19'(window_leak_imag[3] >>> 10);
+            leak_far = 19'(window_leak_imag[0] >>> 1);
+            leak_next = 19'(window_leak_imag[1]);
+            leak_previous = 19'(window_leak_imag[3]);
         end else begin
-            leak_far = 19'(window_leak_real[0] >>> 11);
-            leak_next = 19'(window_leak_real[1] >>> 10);
-            leak_previous = 19'(window_leak_real[3] >>> 10);
+            leak_far = 19'(window_leak_real[0] >>> 1);
+            leak_next = 19'(window_leak_real[1]);
+            leak_previous = 19'(window_leak_real[3]);
         end
         leak_sum = 25'(leak_far) + 25'(leak_next) - 25'(leak_previous);
         if (stage[5]) begin
@@ -486,16 +489,12 @@ module ceq_lane #(
     logic [27:0] weight_5;
     logic [11:0] state_5;
     logic [23:0] back_slope_5;
-    logic [11:0] address_5;
     logic [27:0] weight_7;
     logic [11:0] state_7;
     logic [23:0] back_slope_7;
-    logic [11:0] address_7;
     logic [27:0] weight_9;
     logic [11:0] state_9;
-    logic [11:0] address_9;
     logic [11:0] state_11;
-    logic [11:0] address_11;
 
     always_ff @(posedge gated_clk) begin
         y_prime_q <= y_prime;
@@ -504,22 +503,34 @@ module ceq_lane #(
             weight_5 <= window_weight[2];
             state_5 <= window_state[2];
             back_slope_5 <= window_slope[4];
-            address_5 <= window_address[2];
         end
         if (stage[7]) begin
             weight_7 <= weight_5;
             state_7 <= state_5;
             back_slope_7 <= back_slope_5;
-            address_7 <= address_5;
         end
         if (stage[9]) begin
             weight_9 <= weight_7;
             state_9 <= state_7;
-            address_9 <= address_7;
         end
         if (stage[11]) begin
             state_11 <= state_9;
-            address_11 <= address_9;
+        end
+    end
+
+    // Every pass takes its carriers through the loop in address order from 0, so their addresses
+    // are counted: the parity of the carrier in stage 10 and the address of the one in stage 13
+    logic loop_parity;
+
+    always_ff @(posedge gated_clk) begin
+        if (pass_start) begin
+            loop_parity <= 1'b0;
+            h_address <= '0;
+        end else begin
+            loop_parity <= loop_parity ^ stage[10];
+            if (h_valid) begin
+                h_address <= h_address + 12'd1;
+            end
         end
     end
 
@@ -681,8 +692,8 @@ module ceq_lane #(
     logic signed [16:0] leak_real;
     logic signed [16:0] leak_imag;
 
-    assign k2_decision = loop_decision[address_9[0]];
-    assign term_valid = loop_decision_valid[address_9[0]];
+    assign k2_decision = loop_decision[loop_parity];
+    assign term_valid = loop_decision_valid[loop_parity];
     assign {sign_real, index_real, sign_imag, index_imag} = k2_decision;
 
     // A negative decision inverts its multiple and adds the missing one as a carry
@@ -716,12 +727,18 @@ module ceq_lane #(
     logic signed [22:0] real_by_leak_real [2];
     logic signed [22:0] imag_by_leak_imag [2];
     logic signed [40:0] wy_real_12;
+    logic [5:0]         state_half;
+    logic [20:0]        level_part;
     logic [26:0]        level_state;
 
     assign loop_weight_real = $signed(weight_9[27:14]);
     assign loop_weight_imag = $signed(weight_9[13:0]);
     assign leak_real_low = $signed({1'b0, leak_real[7:0]});
     assign leak_imag_low = $signed({1'b0, leak_imag[7:0]});
+
+    // Threshold product LEVEL x b in two halves of b, the high one in stage 10
+    assign state_half = stage[10] ? state_9[11:6] : state_9[5:0];
+    assign level_part = level_q * state_half;
 
     always_ff @(posedge gated_clk) begin
         real_by_leak_imag[1] <= 23'(loop_weight_real * $signed(leak_imag[16:8]));
@@ -733,7 +750,7 @@ module ceq_lane #(
         imag_by_leak_imag[1] <= 23'(loop_weight_imag * $signed(leak_imag[16:8]));
         imag_by_leak_imag[0] <= 23'(loop_weight_imag * leak_imag_low);
         wy_real_12 <= wy_sum_q;
-        level_state <= level_q * state_9;
+        level_state <= ((stage[11] ? level_state : 27'b0) << 6) + 27'(level_part);
     end
 
     // Loop stage 3 (stage 12), equalized value and slicer thresholds
@@ -774,7 +791,6 @@ module ceq_lane #(
     end
 
     assign h_valid = stage[13];
-    assign h_address = address_11;
 
     // Loop stage 4, slicer
 
