@@ -59,7 +59,7 @@ last symbol of body n                  about 55,190 + T
 =====================================  ==========================
 
 The correlator takes 11,230 cycles and the interpolator sends one tap every four cycles. With one lane
-(``N_LANES`` = 1, as built) the band build and four passes take 37,910 cycles from the first mean-response
+(``N_LANES`` = 1, as built) the band build and four passes take 37,904 cycles from the first mean-response
 word to the last symbol, as measured by the testbench's workload run.
 
 The receive buffers hold body n from T to 55,190 + T, and body n+2 arrives at 100,000 + T, so the two

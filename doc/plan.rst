@@ -280,13 +280,13 @@ step                                              two lanes         one lane
 band build, 7,560 response words                  7,560             7,560
 passes 1 to 3                                     11,340            22,680
 pass 4 with output                                7,560             7,560
-total, with pipeline latency                      26,616            37,910
+total, with pipeline latency                      26,609            37,904
 ================================================  ================  ===============
 
 ``frame_cycles`` counts from the first mean-response word accepted to the last symbol of that body
-accepted, with every stream at full rate and ``sym_ready`` high. The specification's limit is 50,000.
-The one-lane total is measured by the testbench's workload run on the built block. The two-lane total
-comes from a development bench of the lane RTL that is not kept in the project.
+accepted, with every stream at full rate and ``sym_ready`` high. The specification's limit is 50,000, and
+the project holds 47,500 as a goal so that 5% of the frame stays spare. The one-lane total is measured
+by the testbench's workload run on the built block, the two-lane total by ``make bench_lanes2``.
 
 Area recovery for release 1.1
 -----------------------------
@@ -358,7 +358,7 @@ the latency from head to symbols.
 The floors in operators follow from those rates:
 
 - The band builder at one word per cycle needs the two squares, a reciprocal, the products of the
-  operand with R or L and the channel state product in every cycle, as release 1.0 has them. Its
+  operand with R or L and the channel state product in every cycle, as release 1.0 has them. Release 1.0's
   reciprocal is a nine-stage pipeline of two quotient bits a stage, so nine stages of operand, carrier
   and power registers run beside it. Taking four quotient bits a stage halves those delay lines.
 - The lane needs, per carrier, the four real products of W x Y' (14 x 25 bits) and the four of W times
@@ -375,21 +375,32 @@ The floors in operators follow from those rates:
 Changes
 ~~~~~~~
 
-Band builder. The reciprocal takes four quotient bits a stage, two of release 1.0's radix-4 steps in
-one cycle, so its latency falls from nine cycles to about five, and the operand, carrier and power delay
-lines beside it shorten by the same number of stages. The squares of a mean word use the symmetry of a
-square where that maps to fewer cells. The arithmetic and every rounding step stay exactly as specified
-above, and the reciprocal is checked against ``floor(2^31 / Dn)`` for every normalized divisor.
+Band builder. The reciprocal keeps release 1.0's first stage, then takes two radix-4 steps (four
+quotient bits) in each of three stages and ends with one step and the compare for bit 0, which the
+band builder's next register takes, so R is registered five cycles after Dn instead of ten. The leading
+zeros and the normalization share one stage, and every delay line beside them is shorter, so the band
+builder's latency falls from 18 to 12 cycles. The squares of the 12-bit halves are built from their
+partial-product bits with each cross product taken once. A one-bit tag marks carrier 0 of a block
+instead of a 12-bit carrier tag, and the carrier is counted again at the write, because frame control
+gives the words of every block consecutive carriers from 0. The 56-bit scaler is one right shift of the
+product times 2^14 by a clamped amount. The arithmetic and every rounding step stay exactly as
+specified above, and the reciprocal is checked against ``floor(2^31 / Dn)`` for every normalized divisor
+(``make recip_check``).
 
 Header correlator. Six complex accumulators instead of eight, in 43 rounds of 255 reads, each round
-writing its taps out over six cycles, about 11,230 cycles a head instead of 8,419. Window samples are
-still not stored while a correlation runs.
+shifting its taps out over six cycles, about 11,230 cycles a head instead of 8,419. One adder with a
+carry-in adds or subtracts, and the write-out shifts zeros in behind the taps, which clears the
+accumulators for the next round. Window samples are still not stored while a correlation runs.
 
-Lane. The loop stages stay as they are. The entry products S x a (four 12 x 4 multipliers) are formed
-real part first and imaginary part in the next cycle with two multipliers, and the slicer threshold
-product LEVEL x b (15 x 12) is formed in two 15 x 6 halves over the two cycles of a carrier. The scaled
-leakage of the neighbour window is kept as bits 27 to 10 only, since the term of k+2 shifts it right by
-one more bit, and the floor of a floor is exact.
+Lane. The loop stages and their logic stay as they are. The entry products S x a are formed with two
+multipliers, the real part in the first cycle of a slot and the imaginary part in the second, since the
+slot word stays in the read registers for two cycles. The slicer threshold product LEVEL x b is formed
+in two 15 x 6 halves outside the loop. One body write-data register serves both receive buffers, since a
+decision write-back masks every bit above bit 8, and the neighbour window loads straight from the read
+registers. The addresses that travelled with each carrier are replaced by counters, because every pass
+takes the carriers in address order, so the k-2 decision is selected by a parity register instead of an
+address bit. The scaled leakage of the window is kept as bits 27 to 10, since the term of k+2 shifts it
+right by one more bit and the floor of a floor is exact.
 
 Synthesis. The flow synthesizes with ABC's area script, which maps for delay and upsizes. A plain Yosys
 synthesis of the same RTL with Booth multipliers and ABC's default script gives 40,189 cells and
@@ -411,7 +422,8 @@ Schedule and size
 ~~~~~~~~~~~~~~~~~
 
 The schedule of a frame does not change: the band build takes 7,560 cycles, passes 1 to 3 take 22,680
-and pass 4 with output 7,560, and ``frame_cycles`` stays near 37,910, with about 12,000 cycles spare.
+and pass 4 with output 7,560, and ``frame_cycles`` measures 37,904 (37,910 in release 1.0),
+with about 12,100 cycles spare.
 The correlator's longer head (about 2,800 cycles more) moves the whole body later against its head, which
 the turnaround limit of :doc:`integration` does not depend on.
 

@@ -73,25 +73,29 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants``
-on commit 9c2395d, repeated on later commits as recorded in the run table.
+on commit 38f93a4 (release 1.1's RTL), into ``build/so_func``. Release 1.0's figures, from commit 9c2395d
+and the later runs in the run table, are given beside them.
 
 ==========================  ==========================================
 check                       result
 ==========================  ==========================================
 bench                       12 of 12 runs pass, about 8 s together
-frame_cycles                37,910 (limit 50,000)
-coverage                    98.8% of lines, 97.1% of branches
-mutants, all modules        29 of 30 caught (26 needed)
-mutants, control logic      17 of 20 caught (14 needed)
+frame_cycles                37,904 (limit 50,000, goal 47,500); 37,910 in 1.0
+coverage                    98.5% of lines, 96.8% of branches; 98.8% and 97.1% in 1.0
+mutants, all modules        29 of 30 caught (26 needed); 29 of 30 in 1.0
+mutants, control logic      18 of 20 caught (14 needed); 17 of 20 in 1.0
 two lanes                   7 bodies, 26,460 symbols, none differing;
-                            frame_cycles 26,615; about 1 minute
-checks inside the block     12 of 12 runs pass, and the four mutants fail
+                            frame_cycles 26,609; about 1 minute
+checks inside the block     12 of 12 runs pass, and the five mutants fail
+reciprocal                  all 32,768 normalized divisors, each twice
 ==========================  ==========================================
 
-The last two rows come from ``make bench_lanes2`` and ``make bench_internal bench_internal_bad`` on the
-working tree of commit 66437bf.
+The last three rows come from ``make bench_lanes2``, ``make bench_internal bench_internal_bad`` and
+``make recip_check`` on commit 38f93a4. The coverage lost in the band builder is in its saturation and
+large-shift branches, which no vector reaches.
 
-Four mutants of sign-off's draw survive, because none of them changes a port. Each was applied to a
+Three mutants of release 1.1's draw survive (13, 92, and 96, which keeps the band builder's clock gate
+open like 97), and 94 survived release 1.0's draw. None of them changes a port. Each was applied to a
 copy of the RTL (the diffs are in ``tests/cases/mutants``), and all twelve runs still passed.
 
 - 13 holds the read enable of lane 0's first weight RAM high during writes, so the macro writes through
@@ -119,12 +123,14 @@ interpolator pipeline      the valid tags of the five stages count the operation
                            yet retired
 correlator accumulators    without a valid sample an accumulator holds, or during the write-out
                            takes its neighbour's value, the last one taking zero
+band builder carriers      every weight word is written to the carrier whose response word
+                           entered
 =========================  =======================================================================
 
 A check fails the run through ``ceq_tb``'s own failure path and names the instance. The checks start
 eight cycles after each core reset, because clock gates are held open in reset. Sign-off's design check
 refuses a bench that reaches inside the block, ``bind`` included, so the file is not in ``design.json``
-and sign-off's mutants check still counts the four as survivors. ``make bench_internal`` builds the
+and sign-off's mutants check still counts such mutants as survivors. ``make bench_internal`` builds the
 bench with the file and runs the twelve sign-off runs. ``make bench_internal_bad`` applies each diff
 and expects its check to fail the run:
 
@@ -132,13 +138,15 @@ and expects its check to fail the run:
 mutant   run             first failure
 =======  ==============  =====================================================================
 13       workload        ``u_lane_0.g_bank[0].u_weight.u_macro``: read enable high during a
-                         write (cycle 67,490)
+                         write (cycle 70,295)
 92       backpressure    ``u_interp``: 1 valid tags in the interpolator pipeline for 0
-                         operations in flight (cycle 65,471)
+                         operations in flight (cycle 68,286)
 94       workload        ``u_hdr_corr``: accumulator 5 changed to (865, 0) without a valid
                          sample, expected (0, 0) (cycle 55,000)
 97       workload        ``u_band.u_clock_gate.u_gate``: band builder clock running with no
                          response in the band builder (cycle 7)
+carrier  malformed_dft   ``u_band``: weight word of carrier 0 written to carrier 1
+                         (cycle 74,074)
 =======  ==============  =====================================================================
 
 The backpressure run holds ``tap_ready`` low for 40 cycles once 507 taps of a block are taken, so that
