@@ -57,11 +57,11 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 11111
 
 # Floorplan
-# Cells at the floorplan, with scan flops and without ABC buffers, 1,014,934 um2, and the ten macros 3,147,756 um2
-# fill 56% of a 7,433,000 um2 core. A die of 1.25:1 with 17.5 um margins gives a core of 6,362 sites by 644 rows,
-# 3053.76 x 2434.32 um. The lane row of 2393.44 um and the west strip of 416.64 um leave a 243.7 um channel.
-export DIE_AREA = 0 0 3088.76 2469.32
-export CORE_AREA = 17.5 17.5 3071.26 2451.82
+# Fixed at the RTL freeze of release 1.1 by make outline: cells at the floorplan, with 5,870 scan flops and
+# 7,268 tie cells and without ABC buffers, 843,907 um2, and the ten macros 3,147,756 um2 fill 56% of a
+# 7,127,969 um2 core. A die of 1.25:1 with 17.5 um margins gives a core of 6,226 sites by 631 rows.
+export DIE_AREA = 0 0 3023.48 2420.18
+export CORE_AREA = 17.5 17.5 3005.98 2402.68
 export MAKE_TRACKS = $(CEQ_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(CEQ_ROOT)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(CEQ_ROOT)/flow/scan_replace.tcl

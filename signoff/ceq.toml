@@ -132,3 +132,8 @@ max = 0.1
 [[goal]]
 figure = "bench_frame_cycles"
 max = 47500
+
+# Outline of release 1.1, fixed at its RTL freeze: die 3023.48 x 2420.18 um from 56% starting utilization at 1.25:1
+[[goal]]
+figure = "die_area_um2"
+max = 7317400
