@@ -427,23 +427,28 @@ with about 12,100 cycles spare.
 The correlator's longer head (about 2,800 cycles more) moves the whole body later against its head, which
 the turnaround limit of :doc:`integration` does not depend on.
 
-=================  ===========  ==============
-unit               release 1.0  1.1, expected
-=================  ===========  ==============
-lane                    22,089          21,300
-band builder            20,748          19,500
-header correlator        5,016           4,000
-interpolator             3,732           3,732
-register file            1,123           1,123
-frame control            2,684           2,684
-output                   2,062           2,062
-total                   57,454          54,400
-=================  ===========  ==============
+=================  ===========  ==============  ===========
+unit               release 1.0  1.1, expected   1.1, first
+                                                synthesis
+=================  ===========  ==============  ===========
+lane                    22,089          21,300       20,013
+band builder            20,748          19,500       15,886
+header correlator        5,016           4,000        2,570
+interpolator             3,732           3,732        3,593
+register file            1,123           1,123        1,108
+frame control            2,684           2,684        2,683
+output                   2,062           2,062        2,049
+total                   57,454          54,400       47,902
+=================  ===========  ==============  ===========
 
-The RTL changes alone are expected to save about 3,000 cells (5%), because the band builder must keep
-its full rate, the correlator needs six accumulators and the lane's loop is latency-bound. The rest of the
-25% aim rests on the synthesis mapping. If the chosen mapping does not reach 43,000 cells, the floor
-analysis above is the reason, and release 1.1 goes on with what it supports.
+The RTL changes were expected to save about 3,000 cells (5%), because the band builder must keep its
+full rate, the correlator needs six accumulators and the lane's loop is latency-bound. The first
+synthesis of the new RTL (commit 38f93a4, on the updated kit) has 47,902 cells and 705,969 um2, 16.6%
+and 17.8% under release 1.0, since the changes also replaced carried tags and addresses with counters
+and built the squares from their partial-product bits. ABC's default mapping of the same RTL gives
+41,915 cells but leaves the loop 273 ps from failing at placement, so the flow keeps the area script,
+and the 43,000-cell aim is missed by 4,902 cells for the reasons of the floor analysis above. The
+runs are in the run records (record 010).
 
 Clocks and resets
 -----------------
