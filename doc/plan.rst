@@ -517,6 +517,21 @@ into the channel. The clock, tap and synchronizer pins keep their distance from 
 the DFT engine's pins take the rest of the west edge above the test pins, and the demapper pins are
 centred on the channel.
 
+At the RTL freeze of release 1.1 the synthesized netlist holds 47,902 cells. At the floorplan they
+cover 843,907 um2 with 5,870 scan flops and 7,268 tie cells, and the ten macros 3,147,756 um2, so 56%
+needs a core of 7.13 mm2:
+
+==========================  ==================================
+item                        release 1.1
+==========================  ==================================
+die                         3023.48 x 2420.18 um (7.32 mm2)
+core                        2988.48 x 2385.18 um
+utilization at floorplan    56.1%
+lane macro row              3 x 784.48 um + 2 x 20 um gaps
+west strip                  416.64 um of 256x32 macros
+column between them         about 178 um
+==========================  ==================================
+
 Global placement left release 1.0's output logic in the middle of the channel, about 1,600 um from the
 demapper pins, and the east end of the channel empty. We therefore spread the output registers
 (``u_out`` and ``u_symbol_skid``), in their own order, over the east end of the channel level with the
