@@ -84,12 +84,12 @@ wants unbiased values divides by ``b``.
 Hand-off views
 --------------
 
-``make views`` writes the views of the signed-off block into ``build/views/ceq/``, and ``make eco_views``
-writes those of the ECO database (variant ``ECO_VARIANT``, by default the flow variant with ``_eco``)
-into ``build/views/ceq_eco/``. The ECO views take their Liberty files from the updated kit
-(``KIT_SLOW_LIB_FILES``, ``KIT_TYP_LIB_FILES`` and ``KIT_FAST_LIB_FILES``) and their SPEF from
-``build/signoff/ceq_eco/parasitics/``. Every file is named for the block, ``ceq_top``. The figures in
-this section come from the signed-off variant run4_fix3 and the sign-off run on it.
+``make views`` writes the views of the signed-off block into ``build/views/ceq/``, with the updated kit's
+standard-cell Liberty (``KIT_SLOW_LIB_FILES``, ``KIT_TYP_LIB_FILES`` and ``KIT_FAST_LIB_FILES``) and the
+SPEF of the block's sign-off run. For release 1.0, ``make eco_views`` writes those of its ECO database
+(variant ``ECO_VARIANT``, by default the flow variant with ``_eco``) into ``build/views/ceq_eco/``, with
+the SPEF from ``build/signoff/ceq_eco/parasitics/``. Every file is named for the block, ``ceq_top``. The
+figures in this section come from release 1.0's signed-off variant run4_fix3 and the sign-off run on it.
 
 A run that misses an input, or whose step writes nothing, stops with ``VIEWS FAIL`` and leaves the
 previous views in place. ``make views_bad`` checks that a missing database and a missing SPEF folder
@@ -160,9 +160,10 @@ Timing models
 Each Liberty model is written by ``write_timing_model`` in an openroad session that loads only its own
 corner. The session reads the standard-cell Liberty of the corner, the two SRAM Liberty files named in
 ``flow/config.mk`` (the SRAMs' -55 C files at the fast corner), the functional SDC and the corner's
-sign-off SPEF, and every net with a load is checked to be annotated. The block's models take the kit's
-standard-cell Liberty (revision 0.1.4), as the flow does, while sign-off timed the block with the flow
-platform's copy (revision 0.1.3). The ECO's models take the updated copy of the platform's files. The
+sign-off SPEF, and every net with a load is checked to be annotated. From release 1.1 the block's models
+take the updated kit's copy of the flow platform's standard-cell Liberty, which the flow and sign-off
+read too. Release 1.0's block models took the kit's Liberty (revision 0.1.4), as its flow did, while
+sign-off timed it with the platform's copy (revision 0.1.3), and its ECO's models took the updated copy. The
 610 drivers without a load (the clock tree's dummy loads, unused SRAM output buffers and the unused AXI
 address and protection inputs) have no wire and are not annotated. The model's copy of the SDC drops
 ``set_driving_cell``, because the chip's own driver is timed into the model's input pins.
