@@ -16,77 +16,91 @@ with the standard cells coloured by unit and the power grid left out.
 
 ## Targets and results
 
-Release 1.0 is commit 73df722 (tag `v1.0`). Both columns are its clean `make signoff` from a fresh
-clone (`runs/009_release_run_73df722.rst`): SIGNOFF PASS for `ceq` (29 passed) and for `ceq_eco` (30
-passed), every own check passing on both databases, and both levels passing again under `--release`.
-Every recorded figure equals those of the clean run of 66437bf (`runs/006_clean_signoff_one_commit.rst`)
-and of the ECO's try 2 (`runs/007_kit_update_eco.rst`). Both ran with `signoff/pending` empty. In both,
-the kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release of over 10,000
-cells) and density was not checked.
+Release 1.0 is commit 73df722 (tag `v1.0`) and stays buildable from its tag: `git checkout v1.0 && make
+signoff` rebuilds and signs off its block and its kit-update ECO. Its two columns below are that run
+from a fresh clone (`runs/009_release_run_73df722.rst`): SIGNOFF PASS for `ceq` (29 passed) and for
+`ceq_eco` (30 passed), every own check passing on both databases, and both levels passing again under
+`--release`. In both, the kit's extra DRC rules were not run (`[decks] extra_rules = false`, as at a
+release of over 10,000 cells) and density was not checked.
 
-| target | specification | block, kit as signed off | ECO, updated kit | status |
-|---|---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | met |
-| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | met |
-| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | met |
-| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | met |
-| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | met |
-| outline | die_area_um2 at most 7,627,200 (goal) | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | met |
-| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | met |
-| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | met |
-| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | met |
-| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | met, see below |
-| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | met |
-| banned cells | none after the ECO | 5,909 sg13g2_buf_1 | 0 | met |
-| ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | met |
-| frame time | 50,000 cycles per frame | 37,910 (testbench workload run) | the same RTL | met |
-| cells | about 31,000 planned, ceiling 62,000 | 57,464 after synthesis | unchanged | within the ceiling |
-| power | (reported) | 37.12 mW, workload, typical | 37.72 mW | reported |
-| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met, extra rules not run |
+Release 1.1 has the same function and vectors, 16.6% fewer standard cells and a 4.1% smaller die, and is
+built from RTL on the kit as updated (the four banned cells don't-use, Metal1 to Metal5 capacitance +12%
+in placement RC and extraction alike). Its column gives what has been run so far on the current commit;
+its routed database and sign-off are not yet made.
+
+| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit | 1.1 status |
+|---|---|---|---|---|---|
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.492 ns placed, ideal clocks (run 013) | not signed off |
+| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | not signed off |
+| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | -- | not run |
+| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains of 733 or 734 flops at placement | not run on the routed block |
+| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | -- | not run |
+| outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | derived at the freeze |
+| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` passes at placement | met at placement |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | -- | not run |
+| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | -- | not run |
+| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | -- | not run |
+| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | goals at slow and fast in sign-off | not run |
+| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | -- | not run |
+| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 at synthesis (don't-use) | routed block not checked |
+| ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only |
+| frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 (function run on 38f93a4) | met |
+| cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013) | aim missed by 4,902 |
+| power | (reported) | 37.12 mW, workload, typical | 37.72 mW | -- | not run |
+| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | -- | not run |
 
 ## Status
 
-RTL freeze is declared at commit 6c93e28, and no RTL change has been made since. The outline is fixed
-with it: die 3088.76 x 2469.32 um, core 3053.76 x 2434.32 um, 56.0% at the floorplan, and it now stands
-as a goal of the locked limits.
+Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
+um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
+RTL, and held as a goal on `die_area_um2` beside the locked one. Release 1.0's freeze was commit
+6c93e28.
 
-Closed: release 1.0 is made at commit 73df722. One `make signoff` from a fresh clone of it built the
-block and the kit-update ECO and signed both off, with the own checks passing on both databases; the
-parts of `make release` then passed both levels under `--release` and built the hand-off views of both
-(`runs/009_release_run_73df722.rst`). The block's recorded figures repeat those of the earlier clean
-runs (record 006 and the build of 097306c in record 008), and the ECO changes 0.112% of the instances.
-The four mutant survivors each have a check that fires on them (`make bench_internal_bad`); sign-off
-cannot run checks inside the block, so its mutant score stays 29 of 30 and 17 of 20. The two-lane
-configuration passes the workload and boundary cases against the model (`make bench_lanes2`, in CI),
-which closes the first review's lane-boundary row. The hand-off views are described in the integration
-document.
+Closed for release 1.1:
 
-Open: nothing of the specification's targets; the weaknesses below stand.
+- The area plan (doc/plan.rst, "Area recovery for release 1.1"), with the breakdown of release 1.0's
+  cells by unit and operator kind (`make unit_operators`), the rates and operator floors of each unit,
+  and a design review of the plan (doc/design_review.rst), which ruled out a half-rate band builder and
+  a correlator of four accumulators against the fixed testbench.
+- The RTL: the band builder with a four-stage reciprocal and shorter delay lines, the correlator with six
+  accumulators, and the lane with its entry and threshold products spread over two cycles, all
+  bit-exact. Sign-off's function checks on 38f93a4: bench 12 of 12 runs, frame_cycles 37,904, coverage
+  98.5% of lines and 96.8% of branches, mutants 29 of 30 and 18 of 20; `make bench_internal_bad`
+  refuses its five mutants, `make bench_lanes2` passes, and `make recip_check` checks the reciprocal for
+  every divisor.
+- The flow, the fix stage, the views and sign-off read the same updated-kit Liberty and rules, which
+  removes release 1.0's 43 ps difference between the flow's and sign-off's hold views. `signoff/ceq.toml`
+  holds sign-off's `aclk` balance at slow and fast within 0.1 ns and frame_cycles at most 47,500 as goals.
+- Floorplan for the smaller die: macro places and pins follow the outline, and the output registers are
+  guided to the east end of the channel, by the demapper pins.
+
+Open for release 1.1:
+
+- The routed database, its sign-off and the own checks on it, the release run from a clean checkout,
+  `--release`, the views and the tag `v1.1` are not yet made.
+- The 25% aim (at most 43,000 cells) is missed: 47,902 cells at synthesis. The fixed testbench needs the
+  band builder at full rate and six correlator accumulators, the loop is latency-bound, and ABC's
+  default mapping, which gives 41,915 cells, leaves the loop 273 ps from failing at placement (run
+  record 010).
 
 Limits of what was run and known weaknesses:
 
-- The `aclk` balance of the block passes the clock report by 4 ps, and sign-off's derated mean
-  arrivals put it 0.7 ps over 0.1 ns. The ECO holds sign-off's figure as a goal and ends at 0.058 ns.
-- The flow places and routes with the kit's Liberty (revision 0.1.4) while sign-off times with the flow
-  platform's copy (0.1.3). On the start database their views of hold at fast differed by 43 ps. The
-  ECO works with the platform's copy.
-- The `rtl` check rests 628 of its 25,453 compare points on random cycles rather than a proof, in
-  each of the release run's four sign-off runs (475 in the block's earlier runs).
+- The `rtl` check of release 1.0 rested 628 of its 25,453 compare points on random cycles rather than a
+  proof (475 in the block's earlier runs); release 1.1 has not been through it yet.
 - The IR drop is fed at every TopMetal1 block pin, not at the chip's bumps.
-- The ECO has no replacement written for `sg13g2_mux4_1` or the small delay cells, since the signed-off
-  database holds none. It stops if one appears.
-- The clock tree stage can leave an SRAM clock on the last tree net it tried, which the fix stage then
-  corrects; it corrects short leads only.
-- 57,464 cells are within the ceiling but over the planned 31,000; the size table by unit is in the
-  plan.
+- The fix stage uses sg13g2_dlygate4sd3_1 as its only delay cell on the updated kit; release 1.0's
+  hold repair used the smaller ones that the update bans.
+- Every flop of the kit has an active-low reset pin that the floorplan ties with its own tie cell, 7,268
+  tie cells or 7% of the standard-cell area at the floorplan.
+- The testbench reaches none of the band builder's saturation and large-shift branches, which the
+  release 1.1 code keeps as separate branches; a comparison with release 1.0's band builder over
+  472,997 words, outside the project, found no difference.
 
 The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 73df722
-with an empty HOME: `ci: 16 passed, 0 failed` in 43 minutes, beside the release run's flow (30.5
-minutes for commit 0f2b45f beside two flow runs, 22 minutes for the 11 earlier steps on an idle
-machine). Besides sign-off's function checks, the flow to placement with the floorplan and early
-checks, and the reset and scan checks, they run the two-lane bench, the checks inside the block with
-their mutants, and the kit update's bad case.
+with an empty HOME: `ci: 16 passed, 0 failed` in 43 minutes, beside the release run's flow. Besides
+sign-off's function checks, the flow to placement with the floorplan and early checks, and the reset
+and scan checks, they run the two-lane bench, the checks inside the block with their mutants, the
+reciprocal check, and the bad inputs of the kit update, the outline and the operator breakdown.
 
 ## Layout of the repository
 
@@ -117,10 +131,12 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 with numpy runs the mode
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make final` | the whole flow to GDS |
 | `make design` (default) | the flow to GDS, then the scripted fix stage into `lanes1_fix` |
-| `make kit_update` | the updated kit's views under `build/kit` |
-| `make eco` | the kit-update ECO of `lanes1_fix` into `lanes1_eco` |
-| `make signoff` | `make design` and `make eco`, then `signoff run --record` for `ceq` and `ceq_eco`, each with its own checks |
-| `make release` | after `make signoff`: both levels under `--release`, then `make views eco_views` |
+| `make kit_update` | the updated kit's views under `build/kit`, which every flow step and sign-off read |
+| `make outline` | the die and core from the synthesized netlist at 56% and 1.25:1 |
+| `make unit_size`, `make unit_operators` | cells and area by unit, and by operator kind and register role |
+| `make signoff` | `make design`, then `signoff run --record` for `ceq` and the own checks |
+| `make release` | after `make signoff`: `ceq` under `--release`, then `make views` |
+| `make eco`, `make signoff_eco` | release 1.0 only: the kit-update ECO of its `lanes1_fix` into `lanes1_eco` |
 | `make views`, `make eco_views` | hand-off views under `build/views` |
 | `make bench_lanes2`, `make bench_internal` | the two-lane bench and the checks inside the block |
 | `make vectors` | regenerate `tests/cases` from the model |
