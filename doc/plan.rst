@@ -589,11 +589,15 @@ sign-off judges is this stage's result.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6c93e28. A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit message.
+Release 1.0's RTL was frozen at commit 6c93e28, and release 1.1's is frozen at commit 38f93a4, with the
+outline derived from its first synthesis. A later RTL change needs a reason from a report, a review or
+a failing test, written in its commit message.
 
 Kit-update ECO
 --------------
+
+The ECO below belongs to release 1.0, whose routed database it changed. Release 1.1 is built from RTL on
+the kit as updated, so ``make signoff`` no longer runs it, and it is rebuilt from the tag ``v1.0``.
 
 A late update of the kit bans four cells (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
 ``sg13g2_buf_1`` and ``sg13g2_mux4_1``) and raises the wire capacitance of Metal1 to Metal5 by 12%.
