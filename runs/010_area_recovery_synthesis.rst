@@ -102,5 +102,11 @@ and held as a goal on ``die_area_um2``. ``make check_floorplan`` passed on the p
 floorplan ties each one with its own tie cell, so the 7,268 tie cells take 7% of the standard-cell area
 at the floorplan; they were not reduced.
 
+.. image:: place_11_layout.png
+
+The placement of the kept netlist (run 013), drawn by ``make layout_picture`` with the cells coloured by
+unit: the output logic now sits at the east end of the channel by the demapper pins, the lane between
+its receive buffers and weight RAMs, and the correlator and interpolator by the west strip.
+
 Not run on these trials: the clock tree, routing and sign-off. Hold before the clock tree (about
 -0.5 ns at slow with ideal clocks) was not judged.
