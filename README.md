@@ -96,11 +96,12 @@ Limits of what was run and known weaknesses:
   release 1.1 code keeps as separate branches; a comparison with release 1.0's band builder over
   472,997 words, outside the project, found no difference.
 
-The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 73df722
-with an empty HOME: `ci: 16 passed, 0 failed` in 43 minutes, beside the release run's flow. Besides
-sign-off's function checks, the flow to placement with the floorplan and early checks, and the reset
-and scan checks, they run the two-lane bench, the checks inside the block with their mutants, the
-reciprocal check, and the bad inputs of the kit update, the outline and the operator breakdown.
+The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit a29dcb6
+(release 1.1's frozen RTL and outline) with an empty HOME: `ci: 20 passed, 0 failed` in 35 minutes,
+beside the flow of release 1.1. Besides sign-off's function checks, the flow to placement with the
+floorplan and early checks, and the reset and scan checks, they run the two-lane bench, the checks
+inside the block with their mutants, the reciprocal check, and the bad inputs of the kit update, the
+outline and the operator breakdown.
 
 ## Layout of the repository
 
