@@ -7,12 +7,14 @@ four decision-directed passes of intercarrier-interference cancellation over the
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Layout of the clean run at 66437bf, cells coloured by unit](runs/clean_66437bf_layout.png)
+![Routed release 1.1 at a29dcb6, cells coloured by unit](runs/routed_a29dcb6_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
-macros in the west strip. The lane and band builder logic fills the channel between the rows. The
-picture is the signed-off database of the clean run at commit 66437bf, drawn by `make layout_picture`
-with the standard cells coloured by unit and the power grid left out.
+macros in the west strip. The lane and band builder logic fills the channel between the rows, and the
+output logic sits at its east end by the demapper pins. The picture is the routed database of release
+1.1 from `make design` at commit a29dcb6 (`runs/011_routed_release_11.rst`), drawn by `make
+layout_picture` with the standard cells coloured by unit and the power grid left out. Release 1.0's
+signed-off database is drawn in `runs/clean_66437bf_layout.png`.
 
 ## Targets and results
 
@@ -26,11 +28,11 @@ release of over 10,000 cells) and density was not checked.
 Release 1.1 has the same function and vectors, 16.6% fewer standard cells and a 4.1% smaller die, and is
 built from RTL on the kit as updated (the four banned cells don't-use, Metal1 to Metal5 capacitance +12%
 in placement RC and extraction alike). Its column gives what has been run so far on the current commit;
-its routed database and sign-off are not yet made.
+its routed database is made (`make design` at a29dcb6, record 011) and its sign-off is not yet complete.
 
 | target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit | 1.1 status |
 |---|---|---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.492 ns placed, ideal clocks (run 013) | not signed off |
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.818 ns at slow by the fix stage's estimate (record 011) | not signed off |
 | AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | not signed off |
 | hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | -- | not run |
 | scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains of 733 or 734 flops at placement | not run on the routed block |
@@ -76,8 +78,8 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-- The routed database, its sign-off and the own checks on it, the release run from a clean checkout,
-  `--release`, the views and the tag `v1.1` are not yet made.
+- The routed database is made (record 011). Its sign-off and the own checks on it, the release run from
+  a clean checkout, `--release`, the views and the tag `v1.1` are not yet complete.
 - The 25% aim (at most 43,000 cells) is missed: 47,902 cells at synthesis. The fixed testbench needs the
   band builder at full rate and six correlator accumulators, the loop is latency-bound, and ABC's
   default mapping, which gives 41,915 cells, leaves the loop 273 ps from failing at placement (run
