@@ -22,12 +22,13 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 012    release 1.0 at 73df722       ECO         +1.180    --         0        +0.053    0      0           57,464  1.217
 013    1.1 RTL, area script         place       +0.492    --         0        --        --     --          47,902  0.706
 014    1.1 RTL, ABC &nf mapping     place       +0.089    --         0        --        --     --          41,915  0.665
+015    release 1.1 at a29dcb6       fix         +0.818    +1.748     0        +0.031    0      0           47,902  --
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
 :doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`,
 :doc:`006_clean_signoff_one_commit`, :doc:`007_kit_update_eco`, :doc:`008_release_run_097306c`,
-:doc:`009_release_run_73df722`, :doc:`010_area_recovery_synthesis`. Run 003 was timed with sign-off's parasitics but not signed off in full.
+:doc:`009_release_run_73df722`, :doc:`010_area_recovery_synthesis`, :doc:`011_routed_release_11`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
 Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 to 007 are
@@ -46,3 +47,5 @@ figures of runs 008 and 010, the own checks passing, and both passed again under
 Runs 013 and 014 are the first synthesis of release 1.1's RTL on the updated kit, placed in the outlines
 derived from each netlist and timed by OpenSTA with ideal clocks (area is that of synthesis); 013 was
 kept and fixed the outline.
+Run 015 is release 1.1's ``make design``; its figures are the fix stage's estimate with the flow's SPEF
+(setup at slow, hold at slow), and sign-off's slack check passed on it without a verdict of the whole run.

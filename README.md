@@ -32,19 +32,20 @@ its routed database is made (`make design` at a29dcb6, record 011) and its sign-
 
 | target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit | 1.1 status |
 |---|---|---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.818 ns at slow by the fix stage's estimate (record 011) | not signed off |
-| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | not signed off |
-| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | -- | not run |
-| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains of 733 or 734 flops at placement | not run on the routed block |
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.818 ns at slow by the fix stage's estimate; sign-off's slack check passed (record 011) | met by slack; run not finished |
+| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met by slack |
+| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.031 ns at slow, +0.032 at fast by the fix stage; sign-off's slack check passed | met by slack |
+| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains, 5,870 flops, 3 lockup latches, flushed | met |
 | port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | -- | not run |
 | outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | derived at the freeze |
-| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` passes at placement | met at placement |
+| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` passes | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | -- | not run |
 | static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | -- | not run |
-| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | -- | not run |
-| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | goals at slow and fast in sign-off | not run |
-| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | -- | not run |
-| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 at synthesis (don't-use) | routed block not checked |
+| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met |
+| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals not yet judged | met by the clock report |
+| clock fanout | the kit's limit of eight loads per clock cell (own clock report) | at most 8 | at most 8 | 11 loads on one aclk leaf buffer | open, in signoff/pending |
+| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met |
+| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 on the routed block | met |
 | ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only |
 | frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 (function run on 38f93a4) | met |
 | cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013) | aim missed by 4,902 |
@@ -78,8 +79,14 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-- The routed database is made (record 011). Its sign-off and the own checks on it, the release run from
-  a clean checkout, `--release`, the views and the tag `v1.1` are not yet complete.
+- The routed database is made (record 011). Sign-off's run on it had passed lock, design, size, bench,
+  coverage, structure, equiv, crossings, placement, grid, antenna, parasitics, electrical and slack
+  when the work was landed; mutants, gatesim, rtl, macros, routing, power, ir, drc, lvs, corners,
+  clocks, sdc, constrained, exceptions, goals and record had not ended, so there is no verdict yet.
+- The own clock report fails on one `aclk` leaf buffer with eleven loads (limit eight), which the fix
+  stage does not yet split; it stands in `signoff/pending`. The other own checks pass on the routed
+  block: scan, hold area 0.92%, four-state reset, floorplan and banned cells.
+- The release run from a clean checkout, `--release`, the views and the tag `v1.1` are not yet made.
 - The 25% aim (at most 43,000 cells) is missed: 47,902 cells at synthesis. The fixed testbench needs the
   band builder at full rate and six correlator accumulators, the loop is latency-bound, and ABC's
   default mapping, which gives 41,915 cells, leaves the loop 273 ps from failing at placement (run
