@@ -59,9 +59,9 @@ Sign-off
 --------
 
 ``signoff run signoff/ceq.toml -D variant=lanes1_fix -j 8 --record`` and the own checks were started
-at 06:08 beside each other. By 06:31 sign-off had printed these lines, and the remaining checks (mutants,
-gatesim, rtl, macros, routing, power, ir, drc, lvs, corners, clocks, sdc, constrained, exceptions,
-goals, record) were still running when the session's work was landed, so the run has no verdict::
+at 06:08 beside each other. By 06:44 sign-off had printed these lines, and the remaining checks (rtl,
+constrained, exceptions, drc, lvs, goals, record) were still running when the work was landed, so the
+run has no verdict::
 
     PASS  lock         3 of 3 items passed, 1 s
     PASS  design       14 of 14 items passed, 2 s
@@ -77,6 +77,15 @@ goals, record) were still running when the session's work was landed, so the run
     PASS  parasitics   3 of 3 items passed, 834 s
     PASS  electrical   19 of 19 items passed, 835 s
     PASS  slack        30 of 30 items passed, 841 s
+    PASS  clocks       16 of 16 items passed, 1364 s
+    PASS  corners      17 of 17 items passed, 1376 s
+    PASS  sdc          21 of 21 items passed, 1377 s
+    PASS  gatesim      24 of 24 items passed, 1385 s
+    PASS  macros       11 of 11 items passed, 1388 s
+    PASS  power        4 of 4 items passed, 1390 s
+    PASS  routing      6 of 6 items passed, 1729 s
+    PASS  mutants      2 of 2 items passed, 1937 s
+    PASS  ir           2 of 2 items passed, 1987 s
 
 ``slack`` covers setup and hold in both modes at the three corners with sign-off's own extraction on the
 updated rules, so release 1.1 meets timing on the updated kit; its figures are written only at the end of

@@ -39,8 +39,8 @@ its routed database is made (`make design` at a29dcb6, record 011) and its sign-
 | port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | -- | sign-off check not ended |
 | outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | derived at the freeze |
 | edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` passes | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | -- | sign-off check not ended |
-| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | -- | sign-off check not ended |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | routing passes | met |
+| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | ir passes (figure written at the run's end) | met |
 | SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met |
 | aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals not yet judged | met by the clock report |
 | clock fanout | the kit's limit of eight loads per clock cell (own clock report) | at most 8 | at most 8 | 11 loads on one aclk leaf buffer | open, in signoff/pending |
@@ -49,7 +49,7 @@ its routed database is made (`make design` at a29dcb6, record 011) and its sign-
 | ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only |
 | frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 (function run on 38f93a4) | met |
 | cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013) | aim missed by 4,902 |
-| power | (reported) | 37.12 mW, workload, typical | 37.72 mW | -- | sign-off check not ended |
+| power | (reported) | 37.12 mW, workload, typical | 37.72 mW | power passes (figure written at the run's end) | not yet reported |
 | DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | -- | sign-off check not ended |
 
 ## Status
@@ -79,10 +79,10 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-- The routed database is made (record 011). Sign-off's run on it had passed lock, design, size, bench,
-  coverage, structure, equiv, crossings, placement, grid, antenna, parasitics, electrical and slack
-  when the work was landed; mutants, gatesim, rtl, macros, routing, power, ir, drc, lvs, corners,
-  clocks, sdc, constrained, exceptions, goals and record had not ended, so there is no verdict yet.
+- The routed database is made (record 011). Sign-off's run on it had passed 25 checks when the work was
+  landed (among them slack, electrical, clocks, corners, sdc, gatesim, routing, antenna, power, ir and
+  mutants); rtl, constrained, exceptions, drc, lvs, goals and record had not ended, so there is no
+  verdict yet.
 - The own clock report fails on one `aclk` leaf buffer with eleven loads (limit eight), which the fix
   stage does not yet split; it stands in `signoff/pending`. The other own checks pass on the routed
   block: scan, hold area 0.92%, four-state reset, floorplan and banned cells.
