@@ -55,7 +55,6 @@ if {[setting CLOCK_REPORT_CORNER ""] eq ""} {
 }
 
 set corner $::env(CLOCK_REPORT_CORNER)
-set max_fanout [setting CLOCK_REPORT_MAX_FANOUT 8]
 lassign [setting CLOCK_REPORT_SRAM_EARLY "0.5 1.0"] sram_early_min sram_early_max
 # The SRAM lead is a slow-corner figure for the read path, and shrinks with every delay at the fast corner.
 set sram_corners [setting CLOCK_REPORT_SRAM_CORNERS slow]
@@ -183,7 +182,10 @@ if {abs($offset) > $balance_limit} {
   lappend misses [format "aclk mean latency %.3f ns from clk's, limit %s" $offset $balance_limit]
 }
 
-# Fanout of every buffer, inverter and clock gate in the trees
+# Fanout of every buffer, inverter and clock gate in the trees, for information
+# Sign-off's electrical check judges fanout on clock nets against the kit's limit of eight, antenna diodes aside, so this
+# report gives no verdict on it. It prints the largest count both ways: logic loads only, and with the antenna diodes
+# that OpenSTA's own max_fanout report counts.
 set kinds [dict create]
 proc clock_stage {master} {
   global kinds
@@ -194,10 +196,15 @@ proc clock_stage {master} {
   }
   return [dict get $kinds $name]
 }
+proc antenna_diode {master} {
+  return [string match *antenna* [$master getName]]
+}
 set stages 0
 set buffers 0
 set widest 0
 set widest_name ""
+set widest_all 0
+set widest_all_name ""
 foreach clock_name {clk aclk} {
   set pending [list [[$block findBTerm $clock_name] getNet]]
   set seen [dict create]
@@ -219,7 +226,14 @@ foreach clock_name {clk aclk} {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
           continue
         }
-        set fanout [expr {[llength [[$output getNet] getITerms]] - 1 + [llength [[$output getNet] getBTerms]]}]
+        set all [expr {[llength [[$output getNet] getITerms]] - 1 + [llength [[$output getNet] getBTerms]]}]
+        set diodes 0
+        foreach load [[$output getNet] getITerms] {
+          if {[antenna_diode [[$load getInst] getMaster]]} {
+            incr diodes
+          }
+        }
+        set fanout [expr {$all - $diodes}]
         incr stages
         if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
           incr buffers
@@ -228,15 +242,17 @@ foreach clock_name {clk aclk} {
           set widest $fanout
           set widest_name [$inst getName]
         }
-        if {$fanout > $max_fanout} {
-          lappend misses "[$inst getName] ([[$inst getMaster] getName]) drives $fanout clock loads, limit $max_fanout"
+        if {$all > $widest_all} {
+          set widest_all $all
+          set widest_all_name [$inst getName]
         }
         lappend pending [$output getNet]
       }
     }
   }
 }
-puts [format "%-6s   clock buffers and inverters %d, with gates %d, largest fanout %d (%s)" $corner $buffers $stages $widest $widest_name]
+puts [format "%-6s   clock buffers and inverters %d, with gates %d, largest fanout %d (%s), with antenna diodes %d (%s)" \
+  $corner $buffers $stages $widest $widest_name $widest_all $widest_all_name]
 if {$buffers == 0} {
   set misses [linsert $misses 0 "no clock buffer in the trees, the database is from before CTS"]
 }

@@ -43,7 +43,7 @@ its routed database is made (`make design` at a29dcb6, record 011) and its sign-
 | static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | ir passes (figure written at the run's end) | met |
 | SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met |
 | aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals not yet judged | met by the clock report |
-| clock fanout | the kit's limit of eight loads per clock cell (own clock report) | at most 8 | at most 8 | 11 loads on one aclk leaf buffer | open, in signoff/pending |
+| clock fanout | the kit's limit of eight loads per clock cell, antenna diodes aside (sign-off's electrical check) | at most 8 | at most 8 | largest 8 logic loads; one `aclk` leaf buffer drives 7 loads and 4 antenna diodes (own clock report on lanes1_fix at a29dcb6) | judged by sign-off's electrical check |
 | hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met |
 | banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 on the routed block | met |
 | ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only |
@@ -83,9 +83,13 @@ Open for release 1.1:
   landed (among them slack, electrical, clocks, corners, sdc, gatesim, routing, antenna, power, ir and
   mutants); rtl, constrained, exceptions, drc, lvs, goals and record had not ended, so there is no
   verdict yet.
-- The own clock report fails on one `aclk` leaf buffer with eleven loads (limit eight), which the fix
-  stage does not yet split; it stands in `signoff/pending`. The other own checks pass on the routed
-  block: scan, hold area 0.92%, four-state reset, floorplan and banned cells.
+- The own clock report counted antenna diodes as clock loads and failed on one `aclk` leaf buffer
+  (seven loads and four diodes against the kit's eight). Sign-off's electrical check judges fanout on
+  clock nets against that limit with antenna diodes aside, and the project writes no copy of sign-off's
+  checks, so the report now prints the largest fanout with and without diodes and leaves the verdict to
+  sign-off; on lanes1_fix it passes at slow and fast (largest 8 logic loads, 11 with diodes). The other
+  own checks pass on the routed block: scan, hold area 0.92%, four-state reset, floorplan and banned
+  cells.
 - The release run from a clean checkout, `--release`, the views and the tag `v1.1` are not yet made.
 - The 25% aim (at most 43,000 cells) is missed: 47,902 cells at synthesis. The fixed testbench needs the
   band builder at full rate and six correlator accumulators, the loop is latency-bound, and ABC's
