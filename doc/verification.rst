@@ -164,7 +164,9 @@ script                         checks
 ``scripts/reset_x_sim.sh``     four-state Icarus simulation of the synthesized netlist: no control
                                output unknown after both resets, ready outputs high
 ``scripts/scan_shift_sim.sh``  eight chains traced and flushed with patterns at netlist level
-``scripts/clock_report.tcl``   insertion delay, skew and fanout per clock, SRAM lead, aclk balance
+``scripts/clock_report.tcl``   insertion delay and skew per clock, SRAM lead, aclk balance; the
+                               largest clock fanout with and without antenna diodes, printed only,
+                               since sign-off's electrical check judges it
 ``scripts/hold_area.tcl``      hold-buffer area as a share of standard-cell area, limit 10%
 ``scripts/check_floorplan.py`` utilization, aspect, pin sides, macro orientation, chains, layers
 ``scripts/path_excerpts.py``   worst setup and hold path per mode and corner from sign-off's

@@ -116,3 +116,13 @@ The SRAM clock leads lie between 0.562 and 0.961 ns at slow (0.262 to 0.433 ns a
 is a leaf buffer of the ``aclk`` register tree that the clock tree builder gave eleven sinks, where the
 kit's fanout limit and the clusters are eight; release 1.0's tree had none. The fix stage does not yet
 split such a buffer, so the miss stands in ``signoff/pending`` until it does.
+
+Correction, from reading the net in the same database afterwards: the clock tree builder gave that
+buffer seven loads (``clkload468`` and six register clock pins, as in ``4_cts.odb``); the other four are
+``sg13g2_antennanp`` diodes that antenna repair put on the net after global routing. The report counted
+every instance terminal on a clock net. Sign-off's electrical check judges fanout against the kit's
+eight on clock nets too, with antenna diodes aside, and the project writes no copy of sign-off's
+checks, so the clock report now prints the largest fanout with and without diodes and gives no verdict
+on it (commit b332ce7). On lanes1_fix it then passes at slow and fast: largest fanout 8 logic loads
+(``clkbuf_6_40_0_u_lane_0.g_bank[0].u_rx_a.clk``), 11 with diodes (``clkbuf_4_15__f_aclk_regs``).
+OpenSTA's own max_fanout report, which sign-off writes beside its verdict, also lists that buffer at 11.
