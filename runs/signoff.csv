@@ -1,18 +1,20 @@
 name,figure,value
-ceq,bench_frame_cycles,37910
-ceq,cell_area_um2,1.20595e+06
-ceq,core_area_um2,7.42112e+06
-ceq,die_area_um2,7.62714e+06
-ceq,excepted_endpoints,12
+ceq,aclk_balance_fast_ns,-0.0467654
+ceq,aclk_balance_slow_ns,0.0842084
+ceq,bench_frame_cycles,37904
+ceq,cell_area_um2,1.00229e+06
+ceq,core_area_um2,7.11562e+06
+ceq,die_area_um2,7.31737e+06
+ceq,excepted_endpoints,10
 ceq,exceptions,7
-ceq,hold_slack_ns,0.03224
+ceq,hold_slack_ns,0.019556
 ceq,max_delays_ns,5
 ceq,period_ns,11.111
-ceq,power_mw,37.1229
-ceq,setup_slack_ns,1.35468
-ceq,synth_cells,118349
-ceq,timed_endpoints,30773
-ceq,wire_length_um,3.72099e+06
+ceq,power_mw,35.0923
+ceq,setup_slack_ns,0.637334
+ceq,synth_cells,99228
+ceq,timed_endpoints,24684
+ceq,wire_length_um,3.4013e+06
 ceq_eco,aclk_balance_fast_ns,-0.0505109
 ceq_eco,aclk_balance_slow_ns,0.0577343
 ceq_eco,bench_frame_cycles,37910

@@ -7,12 +7,12 @@ four decision-directed passes of intercarrier-interference cancellation over the
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Routed release 1.1 at a29dcb6, cells coloured by unit](runs/routed_a29dcb6_layout.png)
+![Release 1.1, routed and signed off at 70bf2ff, cells coloured by unit](runs/release_70bf2ff_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
 macros in the west strip. The lane and band builder logic fills the channel between the rows, and the
-output logic sits at its east end by the demapper pins. The picture is the routed database of release
-1.1 from `make design` at commit a29dcb6 (`runs/011_routed_release_11.rst`), drawn by `make
+output logic sits at its east end by the demapper pins. The picture is the signed-off database of
+release 1.1 from `make signoff` in a fresh clone of commit 70bf2ff (`runs/012_release_run_70bf2ff.rst`), drawn by `make
 layout_picture` with the standard cells coloured by unit and the power grid left out. Release 1.0's
 signed-off database is drawn in `runs/clean_66437bf_layout.png`.
 
@@ -27,30 +27,33 @@ release of over 10,000 cells) and density was not checked.
 
 Release 1.1 has the same function and vectors, 16.6% fewer standard cells and a 4.1% smaller die, and is
 built from RTL on the kit as updated (the four banned cells don't-use, Metal1 to Metal5 capacitance +12%
-in placement RC and extraction alike). Its column gives what has been run so far on the current commit;
-its routed database is made (`make design` at a29dcb6, record 011) and its sign-off is not yet complete.
+in placement RC and extraction alike). Release 1.1 is commit 70bf2ff (tag `v1.1`). Its column is
+`make signoff` from a fresh clone of that commit (`runs/012_release_run_70bf2ff.rst`): SIGNOFF PASS for
+`ceq` (28 passed), every own check passing, SIGNOFF PASS again under `--release` (29 passed) and `make
+views` built. Later commits change only records, `runs/signoff.csv`, this README and the picture. The
+record compares every sign-off figure of 1.1 with a fresh sign-off of 1.0 at 73df722.
 
-| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit | 1.1 status |
+| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status |
 |---|---|---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.818 ns at slow by the fix stage's estimate; sign-off's slack check passed (record 011) | met by slack; run not finished |
-| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met by slack |
-| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.031 ns at slow, +0.032 at fast by the fix stage; sign-off's slack check passed | met by slack |
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met |
+| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met |
+| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.020 ns at fast, both modes (+0.057 slow, +0.047 typ) | met |
 | scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains, 5,870 flops, 3 lockup latches, flushed | met |
-| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | -- | sign-off check not ended |
-| outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | derived at the freeze |
-| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` passes | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | routing passes | met |
-| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | ir passes (figure written at the run's end) | met |
+| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | sdc 21 of 21, constrained 19 of 19 | met |
+| outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | met |
+| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` 0 misses | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | routing 6 of 6 | met |
+| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | 0.060% (fed at the TopMetal1 block pins) | met |
 | SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met |
-| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals not yet judged | met by the clock report |
-| clock fanout | the kit's limit of eight loads per clock cell, antenna diodes aside (sign-off's electrical check) | at most 8 | at most 8 | largest 8 logic loads; one `aclk` leaf buffer drives 7 loads and 4 antenna diodes (own clock report on lanes1_fix at a29dcb6) | judged by sign-off's electrical check |
+| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals 0.084 and -0.047 | met |
+| clock fanout | the kit's limit of eight loads per clock cell, antenna diodes aside (sign-off's electrical check) | at most 8 | at most 8 | largest 8 logic loads (11 with antenna diodes); electrical 19 of 19 | met |
 | hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met |
-| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 on the routed block | met |
+| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 | met |
 | ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only |
-| frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 (function run on 38f93a4) | met |
-| cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013) | aim missed by 4,902 |
-| power | (reported) | 37.12 mW, workload, typical | 37.72 mW | power passes (figure written at the run's end) | not yet reported |
-| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | -- | sign-off check not ended |
+| frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 | met |
+| cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013), 66,642 placed | aim missed by 4,902 |
+| power | (reported) | 37.12 mW, workload, typical; clock network 17.09 | 37.72 mW | 35.09 mW; clock network 15.37 | reported |
+| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met (extra rules and density not run) |
 
 ## Status
 
@@ -77,20 +80,14 @@ Closed for release 1.1:
 - Floorplan for the smaller die: macro places and pins follow the outline, and the output registers are
   guided to the east end of the channel, by the demapper pins.
 
+Signed off for release 1.1: `make signoff` from a fresh clone of 70bf2ff ended in SIGNOFF PASS with the
+own checks passing (scan, clock report, hold area 0.92%, four-state reset, floorplan, banned cells),
+`--release` passed and `make views` built (run 016, `runs/012_release_run_70bf2ff.rst`). The own clock
+report prints the largest clock fanout with and without antenna diodes and leaves that verdict to
+sign-off's electrical check, which judges it with diodes aside.
+
 Open for release 1.1:
 
-- The routed database is made (record 011). Sign-off's run on it had passed 25 checks when the work was
-  landed (among them slack, electrical, clocks, corners, sdc, gatesim, routing, antenna, power, ir and
-  mutants); rtl, constrained, exceptions, drc, lvs, goals and record had not ended, so there is no
-  verdict yet.
-- The own clock report counted antenna diodes as clock loads and failed on one `aclk` leaf buffer
-  (seven loads and four diodes against the kit's eight). Sign-off's electrical check judges fanout on
-  clock nets against that limit with antenna diodes aside, and the project writes no copy of sign-off's
-  checks, so the report now prints the largest fanout with and without diodes and leaves the verdict to
-  sign-off; on lanes1_fix it passes at slow and fast (largest 8 logic loads, 11 with diodes). The other
-  own checks pass on the routed block: scan, hold area 0.92%, four-state reset, floorplan and banned
-  cells.
-- The release run from a clean checkout, `--release`, the views and the tag `v1.1` are not yet made.
 - The 25% aim (at most 43,000 cells) is missed: 47,902 cells at synthesis. The fixed testbench needs the
   band builder at full rate and six correlator accumulators, the loop is latency-bound, and ABC's
   default mapping, which gives 41,915 cells, leaves the loop 273 ps from failing at placement (run
@@ -98,8 +95,11 @@ Open for release 1.1:
 
 Limits of what was run and known weaknesses:
 
-- The `rtl` check of release 1.0 rested 628 of its 25,453 compare points on random cycles rather than a
-  proof (475 in the block's earlier runs); release 1.1 has not been through it yet.
+- The `rtl` check is not a full proof: release 1.0 rested 628 of its 25,453 compare points on random
+  cycles (475 in the block's earlier runs), release 1.1 389 of 20,879 (run 016).
+- Three mutants of release 1.1 survive sign-off's mutants check (13, 92, 96), which passes at 96.7%;
+  the verification document describes each.
+- The kit's extra DRC rules and density were not run in either release.
 - The IR drop is fed at every TopMetal1 block pin, not at the chip's bumps.
 - The fix stage uses sg13g2_dlygate4sd3_1 as its only delay cell on the updated kit; release 1.0's
   hold repair used the smaller ones that the update bans.
