@@ -16,7 +16,7 @@ BENCH_SHELL = build() { \
 	passed() { [ "$$(grep -v '^- ' "$$1" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$$1"; }
 
 .PHONY: vectors_lanes2 bench_lanes2_build bench_lanes2 bench_lanes2_bad bench_internal_build bench_internal \
-	bench_internal_bad recip_check recip_check_bad
+	bench_internal_bad recip_check recip_check_bad band_vectors band_vectors_bad band_check band_check_bad
 
 # Two lanes
 
@@ -112,3 +112,44 @@ recip_check_bad:
 	patch -s -p0 -d $$folder < $(CEQ_ROOT)/tests/cases/mutants/recip_minimum_divisor.diff || exit 1; \
 	if recip $$folder $$folder/rtl/ceq_recip.sv || ! grep -q "^RECIP FAIL: 2 of 65536" $$folder/run.log; then \
 	  echo "recip_check_bad: the mutant was not refused as expected, see $$folder/run.log"; exit 1; fi
+
+# Band builder against the model, with words that reach every saturation and shift branch of its arithmetic.
+# The check first regenerates the vectors, which must equal those in tests/cases/band.
+
+BAND_SHELL = band() { \
+	  mkdir -p "$$1" && (cd $(CEQ_ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	    -Wno-style --top-module ceq_band_tb -j 2 --Mdir "$$1/obj" -o band -y "$$2" +libext+.sv \
+	    -v tb/ceq_tb_cells.sv tests/cases/band/ceq_band_tb.sv > "$$1/build.log" 2>&1) \
+	    || { tail -40 "$$1/build.log"; return 1; }; \
+	  (cd $(CEQ_ROOT) && timeout 120 "$$1/obj/band" > "$$1/run.log" 2>&1); grep "^BAND\|^word\|^  " "$$1/run.log"; \
+	  [ "$$(grep -v '^- ' "$$1/run.log" | tail -n 1 | cut -d: -f1)" = "BAND PASS" ]; }
+
+band_vectors:
+	cd $(CEQ_ROOT) && $(PYTHON) model/gen_band_cases.py --out tests/cases/band
+
+# Without the words that shift left by more than 14 the generator must refuse to write any vectors
+band_vectors_bad:
+	cd $(CEQ_ROOT); folder=$(BENCH_OUT)/band_vectors_bad; rm -rf $$folder; mkdir -p $(BENCH_OUT); \
+	$(PYTHON) model/gen_band_cases.py --out $$folder --omit "s < -14" > $$folder.log 2>&1; status=$$?; \
+	tail -n 1 $$folder.log; \
+	if [ $$status -ne 1 ] || [ -e $$folder ] || [ "$$(tail -n 1 $$folder.log)" != "unreached: s < -14" ]; then \
+	  echo "band_vectors_bad: expected the generator to refuse, got exit $$status, see $$folder.log"; exit 1; fi
+
+band_check:
+	$(BAND_SHELL); cd $(CEQ_ROOT); start=$$(date +%s); folder=$(BENCH_OUT)/band; rm -rf $$folder; \
+	$(PYTHON) model/gen_band_cases.py --out $$folder/vectors || exit 1; \
+	for name in blocks responses weights; do \
+	  cmp -s $$folder/vectors/$$name.hex tests/cases/band/$$name.hex \
+	    || { echo "band_check: tests/cases/band/$$name.hex differs from the model's, see make band_vectors"; exit 1; }; \
+	done; \
+	band $$folder rtl || { echo "band_check: FAILED, see $$folder/run.log"; exit 1; }; \
+	echo "band_check: passed in $$(( $$(date +%s) - start )) s"
+
+# With sat12 low giving -2047 the slope terms at the lower limit are wrong, and only those
+band_check_bad:
+	$(BAND_SHELL); start=$$(date +%s); folder=$(BENCH_OUT)/band_bad; rm -rf $$folder; mkdir -p $$folder; \
+	cp -r $(CEQ_ROOT)/rtl $$folder/; \
+	patch -s -p0 -d $$folder < $(CEQ_ROOT)/tests/cases/mutants/band_slope_low_limit.diff || exit 1; \
+	if band $$folder $$folder/rtl || ! grep -q "^BAND FAIL: [0-9]* of " $$folder/run.log; then \
+	  echo "band_check_bad: the mutant was not refused as expected, see $$folder/run.log"; exit 1; fi; \
+	echo "band_check_bad: the mutant was refused in $$(( $$(date +%s) - start )) s"
