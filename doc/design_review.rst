@@ -186,3 +186,110 @@ while keeping the arithmetic. The plan was then changed as the table says.
 The review found the loop, the split entry products, the neighbour window kept as bits 27 to 10, the
 input queue under every pop pattern, pass and body boundaries, the settings copies and the schedule
 arithmetic sound.
+
+Review of the release 1.2 power plan
+------------------------------------
+
+The power plan for release 1.2 was read against the specification, the interface and integration
+notes, the RTL of release 1.1, the clock gate's Liberty and models and run record 011, before any RTL
+changed. The review worked cases through the RTL by hand and ran no simulation. The plan was then
+changed as the table says. The column "Covered by" names the check that covers each finding on the
+new RTL; where it has not passed yet, the README lists it as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Neighbour window behind one gate opened by "pass start or slot entry". ``window_leak_imag[0]``
+       loads in the slot's second cycle (``entry_valid[1]``). With ``entry_valid[0]`` alone it keeps
+       its cleared value and every k-1, k+1 and k+2 term loses its imaginary leakage from pass 2 on.
+       With both cycles the gate is open through the whole pass and saves nothing.
+     - medium
+     - Two gates: the shifting window (526 flops) opens on ``pass_start || entry_valid[0]``, and
+       ``window_leak_imag[0]`` (18 flops) on ``pass_start || entry_valid[1]``.
+     - Every bench run from pass 2 on (symbols differ), and the gate assertions of the internal checks
+       (``make bench_internal``)
+   * - An enable that repeats a load condition already in the RTL. A mutant that opens such a gate
+       changes only power, so sign-off's mutant check counts a survivor, and about forty new enables in
+       control logic could take the draw under its bars.
+     - medium
+     - Each group has one named load signal, used as the condition of its registers and as the gate's
+       enable, so a mutant of it changes the function too. Sign-off's mutant check runs on the new RTL
+       before the freeze.
+     - Sign-off's ``mutants`` check; ``make bench_gates_bad``, where each gate held open must be refused
+       by its assertion
+   * - Read registers opened by "a read in the cycle before". The SRAM reads at the edge after its
+       command registers load, so an enable taken from the command registers loads the previous
+       slot's word and every carrier takes its neighbour's Y, W and S.
+     - medium
+     - A one-bit flag per SRAM, loaded in every cycle from the macro's own read enable (select, not
+       write, not ``test_mode``), is the read register's load signal. The register then loads at the
+       edge after the read and holds the word for both cycles of the slot.
+     - Every bench run; gate assertions on the read registers
+   * - Fourth-pass write-back stopped at ``write_back``. That signal also keeps ``pass_busy`` high, so
+       ``lane_busy``, the end of the passes, the release of the buffer and ``dft_ready`` would move one
+       cycle earlier in every run where a response waits.
+     - medium
+     - The write-back is stopped at the receive buffer's select alone. ``write_back``, its address and
+       data, and every busy signal keep their timing. No fourth-pass decision is read again, with one
+       lane or two.
+     - ``test=backpressure`` and ``test=settings`` (cycle-exact ``dft_ready``), ``frame_cycles`` of the
+       workload and ``make bench_lanes2``
+   * - Valid flags in the gated groups. ``sample_valid`` loads in every cycle to fall back to zero;
+       behind a gate opened on an accepted sample it would stay high and the correlator would count a
+       sample in every cycle. The same holds for ``dft_word_valid``, ``body_valid``, ``response_valid``,
+       ``lane_write`` and the skid buffers' valid flags.
+     - medium
+     - Only data registers that hold under an enable go behind new gates. Valid flags, counters and
+       state stay on their unit's clock.
+     - ``test=workload`` and ``test=malformed_sync``
+   * - Enables taken from input ports. The sample and DFT word gates open on ``sync_valid`` and
+       ``dft_valid`` with the registered readies, and the skid buffers' gates on ``tap_ready`` and
+       ``sym_ready``, so these four gates carry setup checks against the inputs' budgets.
+     - low
+     - The four enables stay, since each register must load in the cycle of the transfer. The gates'
+       enable paths are timed as ordinary paths in both modes, and the interface notes them. At slow the
+       estimate leaves about 4.5 ns after the 5.5 ns budget.
+     - Sign-off's ``slack`` and ``constrained`` checks
+   * - SRAM clock lead and ``aclk`` balance with many more gates. About 2,400 registers gain a gate's
+       delay, so the register mean moves, and the SRAM leads and ``aclk`` are already near their
+       limits (0.561 to 0.961 ns, +0.081 ns at slow).
+     - medium
+     - The SRAM clock pins stay on the lane's unit gate and are hung back as before against the new mean,
+       and the clock report judges the leads and the ``aclk`` offset at slow and fast after the tree,
+       before routing. A lead over 1.0 ns after routing would need a step in the fix stage that moves it
+       down the tree, which the fix stage does not yet have.
+     - ``make clock_report`` on the tree and on the fixed database; sign-off's ``clocks`` check
+   * - Loop inputs behind sub-gates. ``weight_9``, ``state_9`` and the pass settings feed the loop's
+       multipliers and thresholds; behind a second gate they launch later than the loop's own registers,
+       and the loop had 273 ps to spare under a leaner mapping in release 1.1.
+     - low
+     - ``weight_9``, ``state_9``, ``state_11`` and the pass settings stay on the lane's unit gate. Only the
+       carrier fields of stages 5 and 7 get gates.
+     - Sign-off's ``slack`` check and the loop's path excerpt
+   * - Skid buffer control bits behind a gate opened only on a load. A core reset while ``sym_ready`` is
+       low would leave ``sym_last`` at its old value.
+     - low
+     - Every gate is held open while its domain is in reset, the skid buffers' too.
+     - ``test=core_reset``; ``make reset_x``
+   * - The lane's unit gate is opened for memory writes alone. During band building and body reception
+       about 1,400 lane registers are clocked only so that the SRAM command registers can load.
+     - low
+     - Not taken for release 1.2. A gate of the SRAM command registers would also carry the SRAM clock
+       pins, whose hang-back points must lead the register mean by 0.5 to 1.0 ns, and a small subtree
+       cannot give that lead. The saving is listed as open.
+     - Listed as open in the README
+   * - Smaller points. The tie cells are one per constant input: 5,870 flop reset pins and 1,398 other
+       constant inputs, most of them the SRAMs' test and delay pins. The internal checks count the band builder's gate by the text
+       ``u_band`` in its path, so no new gate may carry it. ``scan_en`` is latched by every gate and
+       needs a setup check there. A two-lane build does not load the internal checks.
+     - low
+     - The tie-cell paragraph counts the constant inputs. Gate names carry no ``u_band``. The flow leaves
+       ``scan_en`` free with its 5.0 ns budget, so its paths to every gate are timed and repaired there,
+       while sign-off holds it constant in each mode. The two-lane build stays covered by its symbol
+       comparison only.
+     - ``make bench_internal``; the flow's timing reports; ``make bench_lanes2``

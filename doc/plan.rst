@@ -627,3 +627,114 @@ rules for each corner, keeps ports, logic, pins, pin order and outline frozen ag
 database, and holds the ``aclk`` balance at slow and fast as goals. The project's own scripts count the
 banned instances and the changed share (at most 5% of the instances, not counting the replaced banned
 cells) and hold the macros to their places (``scripts/eco_checks.py``).
+
+Power recovery for release 1.2
+------------------------------
+
+Release 1.1 signs off at 35.09 mW on the testbench workload at typical, of which 15.37 mW is the clock
+network, 12.37 mW the registers, 5.40 mW logic and 1.96 mW the SRAMs. Release 1.2 keeps the function,
+the vectors, the clock, the outline and the pins of release 1.1, so that it replaces 1.1 in the chip
+unchanged, and aims at 20% less power on the same workload (at most 28.0 mW). This section is the plan
+for that work, written before the RTL changes.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+About four fifths of the power follows the clock: the clock tree, and the internal power of every flop
+that sees an edge, whether or not it takes a new value. Release 1.1 has five clock gates, one for each
+of the correlator, interpolator, band builder, lane and register file writes, each open whenever its
+unit has any work. Inside an open unit, most register groups load only in some cycles, and frame
+control, the output queue, the input registers and the skid buffers have no gate at all, so they are
+clocked in every cycle of the frame. ``make power_tables`` prints the breakdown of release 1.1's
+sign-off power by unit and cell group, and the clock and load duty of every register group on the
+workload. Its tables follow.
+
+Clock gates
+~~~~~~~~~~~
+
+A register group that holds its value under a load condition goes behind its own ``ceq_clock_gate``.
+Each group has one named load signal, which is both the condition under which its registers load and
+the gate's enable, so that a fault in the enable changes the function as well as the power. The gate
+keeps its test enable on ``scan_en``, and like the unit gates it is held open while its domain is in
+reset, so a synchronous reset always reaches the group. Valid flags, counters and state registers load
+in every cycle or must fall back to zero, so they stay on their unit's clock. A gate only removes edges
+in which its group would have kept its value.
+
+The groups are:
+
+=============  ====================================================  =====================================
+unit           registers                                             load signal
+=============  ====================================================  =====================================
+frame control  ``sample_sof``, ``sample_i``, ``sample_q``            ``sync_valid && sync_ready``
+frame control  ``dft_word_data``, ``_kind``, ``_last``                ``dft_valid && dft_ready``
+frame control  ``queue_word[i]``, one gate each of four              a DFT word written to entry i
+frame control  settings copy c, one gate each of two                 the copy granted to a body
+frame control  ``body_buffer``, ``body_carrier``, ``body_data``      a body word leaves the queue
+frame control  ``response_kind``, ``_carrier``, ``_data``             a response word leaves the queue
+frame control  receive writer's ``lane_buffer``, ``_address``,       ``body_valid``
+               ``_data``
+frame control  tap skid buffer's output and skid words               a word moves in, a word is held
+output         ``queue_word[i]``, one gate each of ten               a symbol pushed into entry i
+output         symbol skid buffer's output and skid words            a word moves in, a word is held
+lane           read registers, one gate for each SRAM                a read at the edge before
+lane           ``rx_body_data``                                      ``body_write``
+lane           ``weight_ram_data``, ``weight_ram_kind``              a weight word for this lane
+lane           the shifting window (526 flops)                       ``pass_start || entry_valid[0]``
+lane           ``window_leak_imag[0]``                               ``pass_start || entry_valid[1]``
+lane           ``weight_5``, ``state_5``, ``back_slope_5``           ``stage[5]``
+lane           ``weight_7``, ``state_7``, ``back_slope_7``           ``stage[7]``
+=============  ====================================================  =====================================
+
+The lane's read registers today load in every cycle, although each SRAM is read at most every second
+cycle and only one of the two receive buffers serves a pass. The SRAM reads at the edge after its
+command registers load, so a one-bit flag per SRAM, loaded in every cycle from the macro's own read
+enable, marks the edge at which its read register loads. The register then holds the word for both
+cycles of the slot, as the entry expects, and in test mode, where the SRAMs are disabled, it holds its
+scanned value.
+
+Four enables come from input ports with the registered readies: the sample and DFT word registers
+load on the transfer itself, and the skid buffers' output words load when ``tap_ready`` or ``sym_ready``
+frees them. Their paths to the gates are timed against the inputs' budgets like any other path.
+
+The band builder, correlator and interpolator keep their unit gates only. The DFT engine sends each
+response block at full rate, so the band builder's stages are full while it runs, and the correlator's
+accumulators and the interpolator's four-cycle phases load in nearly every cycle that their units run.
+The lane's product and loop stages load in both cycles of every slot and stay on the unit gate. So do
+``weight_9``, ``state_9``, ``state_11`` and the pass settings, because they feed the loop, and behind a
+second gate they would launch later than the loop's own registers.
+
+SRAM enables
+~~~~~~~~~~~~
+
+An SRAM draws power only in a cycle with its enable high. The lane reads the receive and weight words
+of a slot once, writes a decision back once a carrier, and enables nothing in between. The fourth pass
+writes its decisions back although no later pass reads them, and the next body into that buffer
+overwrites the whole word, so the output pass no longer selects the buffer for a write-back. Only the
+select changes: ``write_back`` and the lane's busy signals keep their timing, so that ``dft_ready`` and
+``frame_cycles`` stay as they are. The receive buffer then holds the third pass's decisions at the end
+of a body, which nothing reads.
+
+Clock tree
+~~~~~~~~~~
+
+Each gate drives the clock pins of its group only, so global placement puts it among them and the tree
+builder builds a small subtree below it. The SRAM clock pins stay on the lane's unit gate, taken off the
+tree and hung back ahead of the registers as before, so the SRAM clock lead of 0.5 to 1.0 ns and the
+``aclk`` balance within 0.1 ns are planned as in release 1.1. The clock report judges both at slow and
+fast after the tree, and the clock power and insertion delay are reported there, before routing.
+
+Tie cells
+~~~~~~~~~
+
+The floorplan gives every constant input its own tie cell: 7,268 in release 1.1, for the 5,870 flop
+reset pins and 1,398 other constant inputs, most of them the SRAMs' test and delay pins, 7% of the
+standard-cell area. Release 1.2 shares
+tie cells, each serving the inputs near it up to the kit's fanout limit of eight, which returns most of
+that area and a little leakage.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The saving of a group is its flop power and its share of the leaf clock buffers' power, times the
+fraction of its clock's cycles in which it takes no new value. The tables below give the figures from
+release 1.1's sign-off power and the workload's duties.
