@@ -9,7 +9,9 @@ Ports
 -----
 
 Every input is registered near its pin and every output is driven by a flop. Each ``*_ready`` input
-feeds a skid buffer.
+feeds a skid buffer. ``sync_valid``, ``dft_valid``, ``tap_ready`` and ``sym_ready`` also drive the enable
+of the clock gate in front of the data registers that they load, so the block's timing model carries a
+clock-gating setup check on each of them, within the input budgets below.
 
 =============  ======  =====  =====  ===============================================================
 port           dir     width  clock  use
