@@ -11,11 +11,14 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq/$(FLOW_VARIANT)
 # bans four more cells (mk/kit.mk).
 FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 $(KIT_BANNED)
 
+# Threads of each flow step
+FLOW_CORES ?= 8
+
 # The platform sets its synthesis buffer (sg13g2_buf_1) and extraction rules outright, so both are given here too
 ORFS_SETTINGS = DESIGN_CONFIG=$(CEQ_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	N_LANES=$(N_LANES) \
-	NUM_CORES=8 \
+	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	MIN_BUF_CELL_AND_PORTS="sg13g2_buf_2 A X" \
 	RCX_RULES=$(KIT_RCX)

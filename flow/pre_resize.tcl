@@ -130,3 +130,6 @@ puts "SRAM output buffers: $buffer_index"
 # Case analysis holds test_mode at 0, and resizing leaves a constant net unbuffered, although its 297 loads give the
 # port a slew of 6 ns. The stage's SDC is read again from the floorplan's copy at the next stage.
 unset_case_analysis [get_ports test_mode]
+
+# Tie cells shared by nearby loads, now that the read registers have moved
+source [file join [file dirname [info script]] tie_share.tcl]
