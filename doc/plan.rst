@@ -645,9 +645,47 @@ that sees an edge, whether or not it takes a new value. Release 1.1 has five clo
 of the correlator, interpolator, band builder, lane and register file writes, each open whenever its
 unit has any work. Inside an open unit, most register groups load only in some cycles, and frame
 control, the output queue, the input registers and the skid buffers have no gate at all, so they are
-clocked in every cycle of the frame. ``make power_tables`` prints the breakdown of release 1.1's
-sign-off power by unit and cell group, and the clock and load duty of every register group on the
-workload. Its tables follow.
+clocked in every cycle of the frame. ``make power_tables`` prints the breakdown of a sign-off power
+report by unit and cell group, and the clock and load duty of every register group on the workload.
+The figures below are release 1.1's: its power report comes from sign-off's ``power`` check on the
+routed block rebuilt from a fresh clone of commit 70bf2ff (35.092 mW, as in its release run), and its
+duties from ``make power_tables POWER_RELEASE=v1.1``, which runs the workload on that release's RTL
+over 211,201 cycles. Each clock tree cell goes to the unit whose registers and SRAMs it drives, and to
+the shared row when they belong to several units.
+
+==================  ==========  ===========  =========  =====  =====  ======
+unit, mW            clock tree  clock gates  registers  logic   SRAM   total
+==================  ==========  ===========  =========  =====  =====  ======
+lane                     5.895        0.003      6.524  4.396  1.801  18.619
+band builder             0.680        0.002      0.819  0.589  0.000   2.090
+header correlator        0.414        0.002      0.406  0.176  0.113   1.111
+interpolator             0.183        0.001      0.145  0.060  0.043   0.434
+register file            0.310        0.001      0.202  0.000  0.000   0.513
+frame control            3.220        0.000      2.738  0.082  0.000   6.040
+output                   2.027        0.000      1.532  0.091  0.000   3.650
+shared                   2.634        0.000      0.000  0.000  0.000   2.634
+total                   15.363        0.009     12.368  5.395  1.957  35.092
+==================  ==========  ===========  =========  =====  =====  ======
+
+The duty table weighs each register bit by the share of cycles in which its clock runs (clocked
+bit-cycles) and by the share in which it takes a new value (loaded bit-cycles).
+
+=================  =====  ==================  =================  ==================
+unit               bits   clocked bit-cycles  loaded bit-cycles  loaded (% clocked)
+=================  =====  ==================  =================  ==================
+lane               2,715               1,510                822                54.4
+band builder       1,463                 157                144                91.6
+header correlator    303                  78                 55                71.2
+interpolator         314                  37                  3                 8.6
+register file        280                  52                  0                 0.0
+frame control        823                 822                 72                 8.8
+output               463                 463                 23                 5.0
+total              6,361               3,119              1,120                35.9
+=================  =====  ==================  =================  ==================
+
+Frame control and the output are clocked in every cycle and load in fewer than one in ten. The lane's
+unit gate is open in 55.6% of the cycles, and its read registers, window and write data load in about
+a third of those. The band builder is open in 10.8% of the cycles and then loads in nearly all of them.
 
 Clock gates
 ~~~~~~~~~~~
@@ -736,5 +774,28 @@ Expected saving
 ~~~~~~~~~~~~~~~
 
 The saving of a group is its flop power and its share of the leaf clock buffers' power, times the
-fraction of its clock's cycles in which it takes no new value. The tables below give the figures from
-release 1.1's sign-off power and the workload's duties.
+fraction of its clock's cycles in which it takes no new value. This is an upper estimate, since the
+flop power also holds the data switching, and the new gates draw some power of their own.
+
+=============================  ==================  =============  ==================
+group                          flop and leaf (mW)  load duty (%)  expected saving (mW)
+=============================  ==================  =============  ==================
+output queue                                2.238            5.4               2.118
+input queue                                 1.195           16.1               1.003
+lane read registers                         1.281           38.6               0.786
+settings copies                             1.150            0.0               1.150
+body, lane and DFT words                    1.107           16.1               0.928
+tap and symbol skid buffers                 0.989     0.0 to 5.4               0.976
+lane window                                 2.045       28 to 58               1.210
+lane write data                             0.496       19 to 29               0.369
+sample register                             0.122            0.8               0.121
+=============================  ==================  =============  ==================
+
+The window's ``window_leak_imag`` is counted for its three shifting entries only. The planned
+groups in the table's thirty largest add up to 8.66 mW, and smaller ones such as the
+response word, ``sample_q`` and the carriers of stages 5 and 7 add a few tenths more. Stopping the
+fourth pass's write-back removes 3,780 of about 34,000 receive-buffer accesses a body, about 0.17 mW
+of the 1.40 mW that those SRAMs draw. Against 35.09 mW this gives about 26.4 mW, so the plan keeps the
+aim of at most 28.0 mW with some margin for the gates, the longer clock tree below them and the
+estimate's error. Clock power is judged after the tree by ``make clock_power``, which weighs each gate
+by its share of the workload, before routing.
