@@ -28,12 +28,12 @@ model_check_bad:
 # Checks run on every landing
 # Sign-off loads the updated kit's Liberty and rules for its corners, so each run needs build/kit first.
 ci_function: kit_update
-	$(SIGNOFF) run signoff/ceq.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/ceq.toml --only lock,design,bench,coverage,mutants --out $(CEQ_ROOT)/build/signoff_function
 
 ci_flow: place check_floorplan
 
 ci_early: kit_update
-	$(SIGNOFF) run signoff/ceq.toml --early $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/ceq.toml --early $(FLOW_RESULTS)/3_place.odb --out $(CEQ_ROOT)/build/signoff_early
 
 ci:
 	@bash scripts/run_ci.sh
@@ -85,7 +85,7 @@ CHECKS = $(CEQ_ROOT)/build/checks
 OPENROAD = openroad -no_init -no_splash
 
 .PHONY: scan_sim scan_sim_placed scan_sim_bad clock_report clock_report_bad hold_area hold_area_bad reset_x reset_x_bad \
-	banned_cells banned_cells_bad own_checks eco_own_checks signoff_block signoff_eco release release_block release_eco
+	banned_cells banned_cells_bad clock_power clock_power_bad own_checks eco_own_checks signoff_block signoff_eco release release_block release_eco
 
 scan_sim:
 	bash $(CEQ_ROOT)/scripts/scan_shift_sim.sh $(SCAN_ODB)
@@ -115,6 +115,23 @@ clock_report_bad:
 	status=$$?; cat $(CHECKS)/clock_report_bad.log; \
 	if [ $$status -ne 1 ] || ! grep -q "the database is from before CTS" $(CHECKS)/clock_report_bad.log; then \
 	  echo "expected the placed database to be refused, got exit $$status"; exit 1; fi
+
+# Clock network power after the tree, each gate open for its share of the workload (make power_duty)
+CLOCK_POWER_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_POWER_RUN ?= $(CEQ_ROOT)/build/power/workload.log
+CLOCK_POWER = CLOCK_POWER_CELL_LIBS=$(KIT_DIR)/lib CLOCK_POWER_SETRC=$(KIT_SETRC) \
+	$(OPENROAD) -threads 4 -exit $(CEQ_ROOT)/scripts/clock_power.tcl
+
+clock_power:
+	CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_RUN=$(CLOCK_POWER_RUN) $(CLOCK_POWER)
+
+# A workload log that counts no gate must be refused, on the placed database that CI builds
+clock_power_bad:
+	mkdir -p $(CHECKS)
+	CLOCK_POWER_ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_POWER_RUN=$(CEQ_ROOT)/tests/cases/power/clk_only.log $(CLOCK_POWER) \
+	  > $(CHECKS)/clock_power_bad.log; status=$$?; cat $(CHECKS)/clock_power_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^CLOCK-POWER FAIL gate .* has no count" $(CHECKS)/clock_power_bad.log; then \
+	  echo "expected the log without gate counts to be refused, got exit $$status"; exit 1; fi
 
 hold_area:
 	HOLD_AREA_ODB=$(HOLD_ODB) $(OPENROAD) -threads 1 -exit $(CEQ_ROOT)/scripts/hold_area.tcl

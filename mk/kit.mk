@@ -22,8 +22,14 @@ KIT_DONT_USE = $(FLOW_DONT_USE)
 
 .PHONY: kit_update kit_update_bad
 
+# KIT_READY=1 reuses the views already written, so that steps run side by side never rewrite them while
+# another step reads them
 kit_update:
+ifeq ($(KIT_READY),1)
+	@test -s $(KIT_RCX) && test -s $(KIT_SETRC) || { echo "KIT_READY=1 but $(KIT_DIR) is incomplete"; exit 1; }
+else
 	$(PYTHON) $(CEQ_ROOT)/scripts/kit_update.py --pdk-root "$(PDK_ROOT)" --flow-home "$(FLOW_HOME)" --out $(KIT_DIR)
+endif
 
 # A Liberty file without sg13g2_mux4_1 and rules without Metal3 must both be refused
 kit_update_bad:
