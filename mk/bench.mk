@@ -16,7 +16,7 @@ BENCH_SHELL = build() { \
 	passed() { [ "$$(grep -v '^- ' "$$1" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$$1"; }
 
 .PHONY: vectors_lanes2 bench_lanes2_build bench_lanes2 bench_lanes2_bad bench_internal_build bench_internal \
-	bench_internal_bad recip_check recip_check_bad band_vectors band_vectors_bad band_check band_check_bad
+	bench_internal_bad bench_gates_bad recip_check recip_check_bad band_vectors band_vectors_bad band_check band_check_bad
 
 # Two lanes
 
@@ -73,6 +73,8 @@ BENCH_MUTANTS = 13_weight_read_in_write:+test=workload:read.enable.high.during.a
 	92_compare_valid_stall:+test=backpressure,+seed=3:valid.tags.in.the.interpolator.pipeline \
 	94_accumulator_idle:+test=workload:changed.to.*without.a.valid.sample \
 	97_band_gate_open:+test=workload:band.builder.clock.running \
+	98_read_gate_open:+test=workload:clock.gate.u_lane_0.g_read.1..u_gate_rx_a.passed.an.edge \
+	99_queue_gate_open:+test=workload:clock.gate.u_out.g_queue.3..u_gate.passed.an.edge \
 	band_carrier_wrap:+test=malformed_dft:written.to.carrier
 
 bench_internal_bad:
@@ -90,6 +92,29 @@ bench_internal_bad:
 	    echo "bench_internal_bad: mutant $$name was not refused by its check"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Every clock gate held open in turn, in the one internal build, must be refused by its own check. A run
+# stops at its first failure, which must be the check naming that gate. The bench lists the gates it checks.
+BENCH_GATE_RUN = +test=workload +period_ns=11.111 +max_errors=1
+
+bench_gates_bad: bench_internal_build
+	$(BENCH_SHELL); cd $(CEQ_ROOT); folder=$(BENCH_OUT)/gates; rm -rf $$folder; mkdir -p $$folder; \
+	$(BENCH_OUT)/internal/obj/bench +gate_list > $$folder/list.log 2>&1; \
+	sed -n 's/^clock gate: //p' $$folder/list.log > $$folder/gates.txt; \
+	total=$$(wc -l < $$folder/gates.txt); \
+	[ "$$total" -gt 0 ] || { echo "bench_gates_bad: the bench listed no clock gates, see $$folder/list.log"; exit 1; }; \
+	held_open() { \
+	  log=$$folder/$$(echo "$$1" | tr '[].' '___').log; \
+	  timeout 120 $(BENCH_OUT)/internal/obj/bench $(BENCH_GATE_RUN) +gate_open="$$1" > $$log 2>&1; \
+	  first=$$(grep -m 1 "BENCH FAIL" $$log); \
+	  if [[ "$$first" == "BENCH FAIL: clock gate $$1 passed an edge"* ]] && ! passed $$log; then \
+	    cycle=$${first##* }; echo "bench_gates_bad: $$1 held open, refused at cycle $${cycle%)}"; \
+	  else echo "bench_gates_bad: $$1 held open, NOT refused by its check, see $$log"; return 1; fi; }; \
+	export -f held_open passed; export folder; \
+	xargs -P 3 -n 1 bash -c 'held_open "$$1"' _ < $$folder/gates.txt > $$folder/summary.txt; \
+	sort $$folder/summary.txt; refused=$$(grep -c ", refused at" $$folder/summary.txt); \
+	echo "bench_gates_bad: $$refused of $$total clock gates held open were refused by their check"; \
+	[ "$$refused" -eq "$$total" ]
 
 # Reciprocal, every divisor from 2^15 to 2^16 - 1 against floor(2^31 / Dn), at the latency that the band
 # builder's delay lines assume

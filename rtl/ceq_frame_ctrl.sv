@@ -9,6 +9,7 @@ module ceq_frame_ctrl #(
 ) (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        dft_word_valid,
     input  logic [47:0] dft_word_data,
@@ -96,7 +97,13 @@ module ceq_frame_ctrl #(
     logic [1:0]  word_kind;
     logic        word_last;
 
-    assign {word_last, word_kind, word_data} = queue_word[queue_read];
+    // We read the queue only as a whole array, through this function. Synthesis would otherwise take it
+    // for a memory, and Yosys cannot map a memory whose words load on different gated clocks.
+    function automatic logic [50:0] queue_entry(input logic [50:0] words [4], input logic [1:0] index);
+        return words[index];
+    endfunction
+
+    assign {word_last, word_kind, word_data} = queue_entry(queue_word, queue_read);
     assign queue_count_next = queue_count + 3'(dft_word_valid) - 3'(queue_pop);
 
     always_ff @(posedge clk) begin
@@ -117,13 +124,37 @@ module ceq_frame_ctrl #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (dft_word_valid) begin
-            queue_word[queue_write] <= {dft_word_last, dft_word_kind, dft_word_data};
+    // Queue entries, one clock gate each
+
+    for (genvar i = 0; i < 4; i++) begin : g_queue
+        logic queue_load;
+        logic queue_clk;
+
+        assign queue_load = dft_word_valid && queue_write == 2'(i);
+
+        ceq_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (queue_load | ~reset_n),
+            .scan_en   (scan_en),
+            .gated_clk (queue_clk)
+        );
+
+        always_ff @(posedge queue_clk) begin
+            if (queue_load) begin
+                queue_word[i] <= {dft_word_last, dft_word_kind, dft_word_data};
+            end
         end
     end
 
     // Settings copies
+
+    typedef struct packed {
+        logic [2:0]  modulation;
+        logic [31:0] threshold;
+        logic [31:0] noise_var;
+        logic [5:0]  weight_shift;
+        logic [14:0] level;
+    } settings_t;
 
     logic        copy_busy [2];
     logic [2:0]  copy_modulation [2];
@@ -134,18 +165,44 @@ module ceq_frame_ctrl #(
     logic        interp_copy;
     logic        grant;
     logic        grant_copy;
+    settings_t   interp_settings;
+
+    // The copies are read as whole arrays, like the input queue
+    function automatic settings_t copy_settings(input logic [2:0] modulation [2], input logic [31:0] threshold [2],
+                                                input logic [31:0] noise_var [2], input logic [5:0] weight_shift [2],
+                                                input logic [14:0] level [2], input logic index);
+        return '{modulation[index], threshold[index], noise_var[index], weight_shift[index], level[index]};
+    endfunction
 
     assign grant = interp_request && !interp_grant && (!copy_busy[0] || !copy_busy[1]);
     assign grant_copy = copy_busy[0];
-    assign threshold = copy_threshold[interp_copy];
+    assign interp_settings = copy_settings(copy_modulation, copy_threshold, copy_noise_var, copy_weight_shift,
+                                           copy_level, interp_copy);
+    assign threshold = interp_settings.threshold;
 
-    always_ff @(posedge clk) begin
-        if (grant) begin
-            copy_modulation[grant_copy] <= active_modulation;
-            copy_threshold[grant_copy] <= active_threshold;
-            copy_noise_var[grant_copy] <= active_noise_var;
-            copy_weight_shift[grant_copy] <= active_weight_shift;
-            copy_level[grant_copy] <= active_level;
+    // One clock gate for each copy
+
+    for (genvar c = 0; c < 2; c++) begin : g_copy
+        logic copy_load;
+        logic copy_clk;
+
+        assign copy_load = grant && grant_copy == 1'(c);
+
+        ceq_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (copy_load | ~reset_n),
+            .scan_en   (scan_en),
+            .gated_clk (copy_clk)
+        );
+
+        always_ff @(posedge copy_clk) begin
+            if (copy_load) begin
+                copy_modulation[c] <= active_modulation;
+                copy_threshold[c] <= active_threshold;
+                copy_noise_var[c] <= active_noise_var;
+                copy_weight_shift[c] <= active_weight_shift;
+                copy_level[c] <= active_level;
+            end
         end
     end
 
@@ -461,28 +518,61 @@ module ceq_frame_ctrl #(
 
     // Words to the receive buffers and the band builder
 
+    logic body_load;
+    logic body_clk;
+    logic response_load;
+    logic response_clk;
+
+    assign body_load = queue_pop && !skipping && current_action == ACTION_BODY;
+    assign response_load = queue_pop && !skipping && (current_action == ACTION_MEAN || current_action == ACTION_HALF);
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             body_valid <= 1'b0;
             response_valid <= 1'b0;
         end else begin
-            body_valid <= queue_pop && !skipping && current_action == ACTION_BODY;
-            response_valid <= queue_pop && !skipping && (current_action == ACTION_MEAN || current_action == ACTION_HALF);
+            body_valid <= body_load;
+            response_valid <= response_load;
         end
     end
 
-    always_ff @(posedge clk) begin
-        body_buffer <= current_buffer;
-        body_carrier <= word_count;
-        body_data <= word_data;
-        response_kind <= current_action == ACTION_HALF;
-        response_carrier <= word_count;
-        response_data <= word_data;
+    ceq_clock_gate u_gate_body (
+        .clk       (clk),
+        .enable    (body_load | ~reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (body_clk)
+    );
+
+    always_ff @(posedge body_clk) begin
+        if (body_load) begin
+            body_buffer <= current_buffer;
+            body_carrier <= word_count;
+            body_data <= word_data;
+        end
     end
 
-    assign band_noise_var = copy_noise_var[paired_copy];
-    assign band_weight_shift = copy_weight_shift[paired_copy];
-    assign band_level = copy_level[paired_copy];
+    ceq_clock_gate u_gate_response (
+        .clk       (clk),
+        .enable    (response_load | ~reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+        if (response_load) begin
+            response_kind <= current_action == ACTION_HALF;
+            response_carrier <= word_count;
+            response_data <= word_data;
+        end
+    end
+
+    settings_t paired_settings;
+
+    assign paired_settings = copy_settings(copy_modulation, copy_threshold, copy_noise_var, copy_weight_shift,
+                                           copy_level, paired_copy);
+    assign band_noise_var = paired_settings.noise_var;
+    assign band_weight_shift = paired_settings.weight_shift;
+    assign band_level = paired_settings.level;
 
     // Pass sequence
 
@@ -565,7 +655,7 @@ module ceq_frame_ctrl #(
     end
 
     assign pass_buffer = paired_buffer;
-    assign pass_modulation = copy_modulation[paired_copy];
-    assign pass_level = copy_level[paired_copy];
+    assign pass_modulation = paired_settings.modulation;
+    assign pass_level = paired_settings.level;
 
 endmodule

@@ -59,12 +59,17 @@ module ceq_lane #(
 
     logic        gated_clk;
     logic        lane_active;
+    logic        lane_open;
 
     // Clock gate
 
+    // The group gates below take clk and this enable too, rather than the gated clock, so that the clock
+    // tree has one level of gating and needs no delay buffers to balance a second one
+    assign lane_open = lane_active | ~reset_n;
+
     ceq_clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (lane_active | ~reset_n),
+        .enable    (lane_open),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
@@ -72,9 +77,11 @@ module ceq_lane #(
     // Band writes, registered once at the macro pins below
 
     logic        weight_owned;
+    logic        weight_data_load;
     logic [11:0] weight_address;
 
     assign weight_owned = (N_LANES == 1) || ((weight_carrier >= 12'd1890) == (LANE == 1));
+    assign weight_data_load = weight_write && weight_owned;
     assign weight_address = weight_carrier - 12'(FIRST_CARRIER);
 
     // Slopes of the other lane's edge carriers
@@ -159,9 +166,14 @@ module ceq_lane #(
 
     logic        slot_read;
     logic [11:0] slot_address;
+    logic        decision_write;
 
     assign slot_read = issue && slot >= 12'd2 && slot < 12'(WORDS + 2);
     assign slot_address = slot - 12'd2;
+
+    // The output pass writes no decisions back, since no later pass reads them and the next body
+    // overwrites the whole word. Its write-back cycles are idle cycles for the receive buffer.
+    assign decision_write = write_back && early_pass;
 
     logic [BANKS-1:0] rx_select [2];
     logic             rx_write [2];
@@ -174,6 +186,7 @@ module ceq_lane #(
     logic [10:0]      weight_ram_address;
     logic [63:0]      weight_ram_data;
     logic             weight_ram_kind;
+    logic             write_back_skipped;
 
     function automatic logic [BANKS-1:0] bank_select(input logic [11:0] address);
         if (BANKS == 1) begin
@@ -187,9 +200,11 @@ module ceq_lane #(
             rx_select[0] <= '0;
             rx_select[1] <= '0;
             weight_select <= '0;
+            write_back_skipped <= 1'b0;
         end else begin
+            write_back_skipped <= write_back && !early_pass;
             for (int b = 0; b < 2; b++) begin
-                if (write_back && buffer == b[0]) begin
+                if (decision_write && buffer == b[0]) begin
                     rx_select[b] <= bank_select(write_back_address);
                 end else if (slot_read && buffer == b[0]) begin
                     rx_select[b] <= bank_select(slot_address);
@@ -201,7 +216,7 @@ module ceq_lane #(
             end
             if (slot_read) begin
                 weight_select <= bank_select(slot_address);
-            end else if (weight_write && weight_owned) begin
+            end else if (weight_data_load) begin
                 weight_select <= bank_select(weight_address);
             end else begin
                 weight_select <= '0;
@@ -209,11 +224,10 @@ module ceq_lane #(
         end
     end
 
-    // Write data and masks load in every cycle. A read ignores them, and a decision write-back
-    // masks off everything above bit 8, so the body data can share one register.
+    // Write flags, addresses and masks, loaded in every cycle
     always_ff @(posedge gated_clk) begin
         for (int b = 0; b < 2; b++) begin
-            if (write_back && buffer == b[0]) begin
+            if (decision_write && buffer == b[0]) begin
                 rx_write[b] <= 1'b1;
                 rx_address[b] <= write_back_address[10:0];
             end else if (issue && buffer == b[0]) begin
@@ -223,10 +237,9 @@ module ceq_lane #(
                 rx_write[b] <= 1'b1;
                 rx_address[b] <= body_address[10:0];
             end
-            rx_decision[b] <= (write_back && buffer == b[0]) ? write_back_decision : 8'b0;
-            rx_full_mask[b] <= !(write_back && buffer == b[0]);
+            rx_decision[b] <= (decision_write && buffer == b[0]) ? write_back_decision : 8'b0;
+            rx_full_mask[b] <= !(decision_write && buffer == b[0]);
         end
-        rx_body_data <= body_data;
         if (issue) begin
             weight_ram_write <= 1'b0;
             weight_ram_address <= slot_address[10:0];
@@ -234,8 +247,42 @@ module ceq_lane #(
             weight_ram_write <= 1'b1;
             weight_ram_address <= weight_address[10:0];
         end
-        weight_ram_data <= weight_data;
-        weight_ram_kind <= weight_kind;
+    end
+
+    // Body write data. A decision write-back masks off everything above bit 8, so both receive
+    // buffers share this register.
+
+    logic body_data_clk;
+
+    ceq_clock_gate u_gate_body_data (
+        .clk       (clk),
+        .enable    (lane_open & (body_write | ~reset_n)),
+        .scan_en   (scan_en),
+        .gated_clk (body_data_clk)
+    );
+
+    always_ff @(posedge body_data_clk) begin
+        if (body_write) begin
+            rx_body_data <= body_data;
+        end
+    end
+
+    // Weight write data
+
+    logic weight_data_clk;
+
+    ceq_clock_gate u_gate_weight_data (
+        .clk       (clk),
+        .enable    (lane_open & (weight_data_load | ~reset_n)),
+        .scan_en   (scan_en),
+        .gated_clk (weight_data_clk)
+    );
+
+    always_ff @(posedge weight_data_clk) begin
+        if (weight_data_load) begin
+            weight_ram_data <= weight_data;
+            weight_ram_kind <= weight_kind;
+        end
     end
 
     // Memories
@@ -278,17 +325,74 @@ module ceq_lane #(
         );
     end
 
-    // Read registers at the macro pins
+    // Read registers at the macro pins. Each loads on the edge after a read of its macro and holds the
+    // word through both cycles of the slot. A macro's output changes only on a read, so the register
+    // holds the same word as if it loaded in every cycle. Each register is a variable of its own, since
+    // synthesis cannot map an array whose words load on different clocks.
 
-    logic [63:0] rx_read_q [2][BANKS];
-    logic [63:0] weight_read_q [BANKS];
+    logic [BANKS-1:0] rx_a_read_done;
+    logic [BANKS-1:0] rx_b_read_done;
+    logic [BANKS-1:0] weight_read_done;
+    logic [63:0]      rx_read_q [2][BANKS];
+    logic [63:0]      weight_read_q [BANKS];
 
+    // Read enables as the macro wrappers drive them
     always_ff @(posedge gated_clk) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-            rx_read_q[0][bank] <= rx_read[0][bank];
-            rx_read_q[1][bank] <= rx_read[1][bank];
-            weight_read_q[bank] <= weight_read[bank];
+        rx_a_read_done <= rx_select[0] & {BANKS{~rx_write[0] & ~test_mode}};
+        rx_b_read_done <= rx_select[1] & {BANKS{~rx_write[1] & ~test_mode}};
+        weight_read_done <= weight_select & {BANKS{~weight_ram_write & ~test_mode}};
+    end
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_read
+        logic        rx_a_clk;
+        logic        rx_b_clk;
+        logic        weight_clk;
+        logic [63:0] rx_a_q;
+        logic [63:0] rx_b_q;
+        logic [63:0] weight_q;
+
+        ceq_clock_gate u_gate_rx_a (
+            .clk       (clk),
+            .enable    (lane_open & (rx_a_read_done[bank] | ~reset_n)),
+            .scan_en   (scan_en),
+            .gated_clk (rx_a_clk)
+        );
+
+        ceq_clock_gate u_gate_rx_b (
+            .clk       (clk),
+            .enable    (lane_open & (rx_b_read_done[bank] | ~reset_n)),
+            .scan_en   (scan_en),
+            .gated_clk (rx_b_clk)
+        );
+
+        ceq_clock_gate u_gate_weight (
+            .clk       (clk),
+            .enable    (lane_open & (weight_read_done[bank] | ~reset_n)),
+            .scan_en   (scan_en),
+            .gated_clk (weight_clk)
+        );
+
+        always_ff @(posedge rx_a_clk) begin
+            if (rx_a_read_done[bank]) begin
+                rx_a_q <= rx_read[0][bank];
+            end
         end
+
+        always_ff @(posedge rx_b_clk) begin
+            if (rx_b_read_done[bank]) begin
+                rx_b_q <= rx_read[1][bank];
+            end
+        end
+
+        always_ff @(posedge weight_clk) begin
+            if (weight_read_done[bank]) begin
+                weight_q <= weight_read[bank];
+            end
+        end
+
+        assign rx_read_q[0][bank] = rx_a_q;
+        assign rx_read_q[1][bank] = rx_b_q;
+        assign weight_read_q[bank] = weight_q;
     end
 
     // Slot pipeline up to the read registers
@@ -399,42 +503,78 @@ module ceq_lane #(
     // kept, which is all that the terms of k-1, k+1 and k+2 use.
 
     logic signed [17:0] window_leak_real [4];
-    logic signed [17:0] window_leak_imag [4];
+    logic signed [17:0] window_leak_imag_newest;
+    logic signed [17:0] window_leak_imag [1:3];
     logic [23:0]        window_slope [5];
     logic [47:0]        window_y [3];
     logic [27:0]        window_weight [3];
     logic [11:0]        window_state [3];
+    logic               window_load;
+    logic               window_imag_load;
+    logic               window_clk;
+    logic               window_imag_clk;
 
-    always_ff @(posedge gated_clk) begin
-        if (pass_start) begin
-            edge_snapshot <= (pass_number == 2'd0) ? 16'b0 : edge_decision_q;
-            for (int i = 0; i < 4; i++) begin
-                window_leak_real[i] <= '0;
-                window_leak_imag[i] <= '0;
+    assign window_load = pass_start || entry_valid[0];
+    assign window_imag_load = pass_start || entry_valid[1];
+
+    ceq_clock_gate u_gate_window (
+        .clk       (clk),
+        .enable    (lane_open & (window_load | ~reset_n)),
+        .scan_en   (scan_en),
+        .gated_clk (window_clk)
+    );
+
+    ceq_clock_gate u_gate_window_imag (
+        .clk       (clk),
+        .enable    (lane_open & (window_imag_load | ~reset_n)),
+        .scan_en   (scan_en),
+        .gated_clk (window_imag_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+        if (window_load) begin
+            if (pass_start) begin
+                edge_snapshot <= (pass_number == 2'd0) ? 16'b0 : edge_decision_q;
+                for (int i = 0; i < 4; i++) begin
+                    window_leak_real[i] <= '0;
+                end
+                for (int i = 1; i < 4; i++) begin
+                    window_leak_imag[i] <= '0;
+                end
+                for (int i = 0; i < 5; i++) begin
+                    window_slope[i] <= '0;
+                end
+            end else begin
+                window_leak_real[0] <= scaled[27:10];
+                window_slope[0] <= slot_slope;
+                window_y[0] <= rx_word[63:16];
+                window_weight[0] <= weight_word[63:36];
+                window_state[0] <= weight_word[11:0];
+                window_leak_imag[1] <= window_leak_imag_newest;
+                for (int i = 1; i < 4; i++) begin
+                    window_leak_real[i] <= window_leak_real[i-1];
+                end
+                for (int i = 2; i < 4; i++) begin
+                    window_leak_imag[i] <= window_leak_imag[i-1];
+                end
+                for (int i = 1; i < 5; i++) begin
+                    window_slope[i] <= window_slope[i-1];
+                end
+                for (int i = 1; i < 3; i++) begin
+                    window_y[i] <= window_y[i-1];
+                    window_weight[i] <= window_weight[i-1];
+                    window_state[i] <= window_state[i-1];
+                end
             end
-            for (int i = 0; i < 5; i++) begin
-                window_slope[i] <= '0;
-            end
-        end else if (entry_valid[0]) begin
-            window_leak_real[0] <= scaled[27:10];
-            window_slope[0] <= slot_slope;
-            window_y[0] <= rx_word[63:16];
-            window_weight[0] <= weight_word[63:36];
-            window_state[0] <= weight_word[11:0];
-            for (int i = 1; i < 4; i++) begin
-                window_leak_real[i] <= window_leak_real[i-1];
-                window_leak_imag[i] <= window_leak_imag[i-1];
-            end
-            for (int i = 1; i < 5; i++) begin
-                window_slope[i] <= window_slope[i-1];
-            end
-            for (int i = 1; i < 3; i++) begin
-                window_y[i] <= window_y[i-1];
-                window_weight[i] <= window_weight[i-1];
-                window_state[i] <= window_state[i-1];
-            end
-        end else if (entry_valid[1]) begin
-            window_leak_imag[0] <= scaled[27:10];
+        end
+    end
+
+    // The imaginary leakage of a slot arrives one cycle after the rest of its window entry. It is a
+    // register apart from the rest of the window, since synthesis cannot map an array whose words load
+    // on different clocks.
+    always_ff @(posedge window_imag_clk) begin
+        if (window_imag_load) begin
+            window_leak_imag_newest <= pass_start ? 18'sd0 : scaled[27:10];
         end
     end
 
@@ -469,7 +609,7 @@ module ceq_lane #(
 
     always_comb begin
         if (stage[5]) begin
-            leak_far = 19'(window_leak_imag[0] >>> 1);
+            leak_far = 19'(window_leak_imag_newest >>> 1);
             leak_next = 19'(window_leak_imag[1]);
             leak_previous = 19'(window_leak_imag[3]);
         end else begin
@@ -496,19 +636,44 @@ module ceq_lane #(
     logic [11:0] state_9;
     logic [11:0] state_11;
 
-    always_ff @(posedge gated_clk) begin
-        y_prime_q <= y_prime;
-        y_prime_imag_q <= y_prime_q;
+    logic        stage5_clk;
+    logic        stage7_clk;
+
+    ceq_clock_gate u_gate_stage5 (
+        .clk       (clk),
+        .enable    (lane_open & (stage[5] | ~reset_n)),
+        .scan_en   (scan_en),
+        .gated_clk (stage5_clk)
+    );
+
+    ceq_clock_gate u_gate_stage7 (
+        .clk       (clk),
+        .enable    (lane_open & (stage[7] | ~reset_n)),
+        .scan_en   (scan_en),
+        .gated_clk (stage7_clk)
+    );
+
+    always_ff @(posedge stage5_clk) begin
         if (stage[5]) begin
             weight_5 <= window_weight[2];
             state_5 <= window_state[2];
             back_slope_5 <= window_slope[4];
         end
+    end
+
+    always_ff @(posedge stage7_clk) begin
         if (stage[7]) begin
             weight_7 <= weight_5;
             state_7 <= state_5;
             back_slope_7 <= back_slope_5;
         end
+    end
+
+    // Stages 9 and 11 stay on the lane clock. They feed the loop, and a gate of their own would
+    // launch them later than the loop's registers.
+    always_ff @(posedge gated_clk) begin
+        y_prime_q <= y_prime;
+        y_prime_imag_q <= y_prime_q;
         if (stage[9]) begin
             weight_9 <= weight_7;
             state_9 <= state_7;
@@ -916,8 +1081,11 @@ module ceq_lane #(
     end
     assign memory_active = (|rx_select[0]) | (|rx_select[1]) | (|weight_select);
     assign pass_busy = issuing | pipeline_valid;
-    // The gate also opens while the copy of the other lane's edge decisions is stale
-    assign lane_active = pass_start | issuing | pipeline_valid | memory_active | body_write | weight_write
-                       | symbol_valid | (edge_decision_in != edge_decision_q);
+    // The gate also opens while the copy of the other lane's edge decisions is stale, and in the
+    // cycle after a write-back of the output pass, as when that write-back selected the buffer. The
+    // slot phase toggles on every lane clock edge, so without that edge every later pass would issue
+    // one cycle off.
+    assign lane_active = pass_start | issuing | pipeline_valid | memory_active | write_back_skipped | body_write
+                       | weight_write | symbol_valid | (edge_decision_in != edge_decision_q);
 
 endmodule

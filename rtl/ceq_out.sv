@@ -5,6 +5,7 @@
 module ceq_out (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic [1:0]  symbol_issue,
     input  logic [1:0]  symbol_valid,
@@ -31,6 +32,12 @@ module ceq_out (
     logic [3:0]  in_flight_next;
     logic [36:0] push_word;
 
+    // We read the queue only as a whole array, through this function. Synthesis would otherwise take it
+    // for a memory, and Yosys cannot map a memory whose words load on different gated clocks.
+    function automatic logic [36:0] queue_entry(input logic [36:0] words [DEPTH], input logic [3:0] index);
+        return words[index];
+    endfunction
+
     assign push = |symbol_valid;
     assign pop = out_valid && out_ready;
     assign push_word = symbol_valid[1] ? {symbol_last[1], symbol_csi[1], symbol_data[1]}
@@ -38,7 +45,7 @@ module ceq_out (
     assign queued_next = queued + 4'(push) - 4'(pop);
     assign in_flight_next = in_flight + 4'(|symbol_issue) - 4'(push);
     assign out_valid = queued != 4'd0;
-    assign out_word = queue_word[read_pointer];
+    assign out_word = queue_entry(queue_word, read_pointer);
 
     // Space is registered, so it allows for the one carrier that can issue before it updates
     always_ff @(posedge clk) begin
@@ -61,9 +68,25 @@ module ceq_out (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            queue_word[write_pointer] <= push_word;
+    // Queue entries, one clock gate each
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+        logic queue_load;
+        logic queue_clk;
+
+        assign queue_load = push && write_pointer == 4'(i);
+
+        ceq_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (queue_load | ~reset_n),
+            .scan_en   (scan_en),
+            .gated_clk (queue_clk)
+        );
+
+        always_ff @(posedge queue_clk) begin
+            if (queue_load) begin
+                queue_word[i] <= push_word;
+            end
         end
     end
 

@@ -5,6 +5,7 @@ module ceq_rx_writer #(
 ) (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        body_valid,
     input  logic        body_buffer,
@@ -29,10 +30,23 @@ module ceq_rx_writer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        lane_buffer <= body_buffer;
-        lane_address <= upper ? body_carrier - 12'd1890 : body_carrier;
-        lane_data <= body_data;
+    // Lane word
+
+    logic word_clk;
+
+    ceq_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (body_valid | ~reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        if (body_valid) begin
+            lane_buffer <= body_buffer;
+            lane_address <= upper ? body_carrier - 12'd1890 : body_carrier;
+            lane_data <= body_data;
+        end
     end
 
 endmodule

@@ -86,6 +86,10 @@ module ceq_top #(
     logic       sample_sof;
     logic [9:0] sample_i;
     logic [9:0] sample_q;
+    logic       sample_load;
+    logic       sample_clk;
+
+    assign sample_load = sync_valid && sync_ready;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -93,14 +97,23 @@ module ceq_top #(
             sample_valid <= 1'b0;
         end else begin
             sync_ready <= 1'b1;
-            sample_valid <= sync_valid && sync_ready;
+            sample_valid <= sample_load;
         end
     end
 
-    always_ff @(posedge clk) begin
-        sample_sof <= sync_sof;
-        sample_i <= sync_i;
-        sample_q <= sync_q;
+    ceq_clock_gate u_gate_sample (
+        .clk       (clk),
+        .enable    (sample_load | ~reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        if (sample_load) begin
+            sample_sof <= sync_sof;
+            sample_i <= sync_i;
+            sample_q <= sync_q;
+        end
     end
 
     // DFT input registers
@@ -109,19 +122,32 @@ module ceq_top #(
     logic [47:0] dft_word_data;
     logic [1:0]  dft_word_kind;
     logic        dft_word_last;
+    logic        dft_word_load;
+    logic        dft_word_clk;
+
+    assign dft_word_load = dft_valid && dft_ready;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             dft_word_valid <= 1'b0;
         end else begin
-            dft_word_valid <= dft_valid && dft_ready;
+            dft_word_valid <= dft_word_load;
         end
     end
 
-    always_ff @(posedge clk) begin
-        dft_word_data <= dft_data;
-        dft_word_kind <= dft_kind;
-        dft_word_last <= dft_last;
+    ceq_clock_gate u_gate_dft_word (
+        .clk       (clk),
+        .enable    (dft_word_load | ~reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (dft_word_clk)
+    );
+
+    always_ff @(posedge dft_word_clk) begin
+        if (dft_word_load) begin
+            dft_word_data <= dft_data;
+            dft_word_kind <= dft_kind;
+            dft_word_last <= dft_last;
+        end
     end
 
     // Header correlator and interpolator
@@ -201,6 +227,7 @@ module ceq_top #(
     ceq_skid_buffer #(.WIDTH(34), .CONTROL(2)) u_tap_skid (
         .clk       (clk),
         .reset_n   (reset_n),
+        .scan_en   (scan_en),
         .in_valid  (interp_tap_valid),
         .in_ready  (interp_tap_ready),
         .in_data   ({interp_tap_kind, interp_tap_last, interp_tap_data}),
@@ -285,6 +312,7 @@ module ceq_top #(
     ceq_frame_ctrl #(.N_LANES(N_LANES)) u_frame_ctrl (
         .clk                  (clk),
         .reset_n              (reset_n),
+        .scan_en              (scan_en),
         .dft_word_valid       (dft_word_valid),
         .dft_word_data        (dft_word_data),
         .dft_word_kind        (dft_word_kind),
@@ -340,6 +368,7 @@ module ceq_top #(
     ceq_rx_writer #(.N_LANES(N_LANES)) u_rx_writer (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .body_valid   (body_valid),
         .body_buffer  (body_buffer),
         .body_carrier (body_carrier),
@@ -458,6 +487,7 @@ module ceq_top #(
     ceq_out u_out (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .symbol_issue (symbol_issue),
         .symbol_valid (symbol_valid),
         .symbol_data  (symbol_data),
@@ -472,6 +502,7 @@ module ceq_top #(
     ceq_skid_buffer #(.WIDTH(37), .CONTROL(1)) u_symbol_skid (
         .clk       (clk),
         .reset_n   (reset_n),
+        .scan_en   (scan_en),
         .in_valid  (out_valid),
         .in_ready  (out_ready),
         .in_data   (out_word),
