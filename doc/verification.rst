@@ -155,33 +155,71 @@ module of the RTL is instantiated, so nothing binds to the interpolator and corr
 then turns every internal check off and prints a note. Built with the file on sign-off's flattened
 synthesized netlist, ``test=workload`` from a random start printed the note and passed.
 
+Clock gates
+-----------
+
+Release 1.2 has 42 clock gates. The internal checks bind a counter into every ``ceq_clock_gate`` and a
+model of its group's work into each unit, and compare them at every ``clk`` edge after reset: a gate must
+pass an edge exactly when its group has work, while its domain is in reset, or while ``scan_en`` is
+high. Each unit's work is worked out from the specification's valid signals and commands (a word
+accepted, an entry written, an SRAM read at the edge before, a carrier in stage 5), not from the
+gate's own enable. The checks list the 42 expected gates, and a run fails if one is missing, bound
+twice, or if a gate exists that the list does not name.
+
+``make bench_gates_bad`` builds the internal bench once and runs the workload 42 times, each time with
+one gate's enable held high by a plusarg, and passes only if every run fails first with that gate's
+message. ``make bench_internal_bad`` also applies two RTL mutants of the new gates: 98 holds the second
+bank's receive-buffer read gate open, and 99 the fourth output-queue entry's gate. Only the
+backpressure run makes all 42 groups load, and the other runs never load the second settings copy or
+the skid registers.
+
+Band builder
+------------
+
+The vectors reach none of the band builder's saturation and large-shift branches, so the band builder
+has a check of its own against the model. ``model/gen_band_cases.py`` writes 130 blocks of response
+words (6,948 words) into ``tests/cases/band``: one full mean block, then a mean and a half-difference
+block for each ``WEIGHT_SHIFT`` from 0 to 63, with ``NOISE_VAR`` of 0, 1, 2^31 and 2^32 - 1 among the
+settings, words on both sides of every ``sat14`` and ``sat12`` limit, ``D`` = 0, shifts left by more than
+14 and right by more than 40, and gaps long enough for the pipeline to drain. The generator counts every
+branch in the model's arithmetic and refuses to write vectors that leave one unreached
+(``make band_vectors_bad``). ``make band_check`` regenerates the vectors, compares them with the
+committed ones, and runs ``ceq_band`` alone under Verilator against every expected weight word.
+``make band_check_bad`` applies a mutant that gives -2,047 for the lower ``sat12`` limit, which the check
+refuses (422 words differ).
+
 Own checks
 ----------
 
-=============================  ==================================================================
-script                         checks
-=============================  ==================================================================
-``scripts/reset_x_sim.sh``     four-state Icarus simulation of the synthesized netlist: no control
-                               output unknown after both resets, ready outputs high
-``scripts/scan_shift_sim.sh``  eight chains traced and flushed with patterns at netlist level
-``scripts/clock_report.tcl``   insertion delay and skew per clock, SRAM lead, aclk balance; the
-                               largest clock fanout with and without antenna diodes, printed only,
-                               since sign-off's electrical check judges it
-``scripts/hold_area.tcl``      hold-buffer area as a share of standard-cell area, limit 10%
-``scripts/check_floorplan.py`` utilization, aspect, pin sides, macro orientation, chains, layers
-``scripts/path_excerpts.py``   worst setup and hold path per mode and corner from sign-off's
-                               timing reports, for the run records; refuses a missing or cut report
-``scripts/eco_checks.py``      no banned cell in the ECO database; at most 5% of the instances
-                               added, removed, resized or moved against the signed-off database,
-                               the replaced banned cells aside; every macro with the same master,
-                               place and orientation; banned cells by the stage that made them
-``scripts/kit_update.py``      writes the updated kit's views and refuses an input that lacks a
-                               banned cell or a Metal1 to Metal5 rules section
-``scripts/views.tcl``          writes the hand-off views and refuses a missing database or SPEF
-``tb/ceq_tb_internal.sv``      checks inside the block that sign-off cannot run (SRAM read enable,
-                               interpolator valid tags, correlator accumulators, band builder clock),
-                               built by ``make bench_internal``
-=============================  ==================================================================
+===============================  ====================================================================
+script                           checks
+===============================  ====================================================================
+``scripts/reset_x_sim.sh``       four-state Icarus simulation of the synthesized netlist: no control
+                                 output unknown after both resets, ready outputs high
+``scripts/scan_shift_sim.sh``    eight chains traced and flushed with patterns at netlist level
+``scripts/clock_report.tcl``     insertion delay and skew per clock, SRAM lead, aclk balance; the
+                                 largest clock fanout with and without antenna diodes, printed only,
+                                 since sign-off's electrical check judges it
+``scripts/hold_area.tcl``        hold-buffer area as a share of standard-cell area, limit 10%
+``scripts/check_floorplan.py``   utilization, aspect, pin sides, macro orientation, chains, layers
+``scripts/path_excerpts.py``     worst setup and hold path per mode and corner from sign-off's
+                                 timing reports, for the run records; refuses a missing or cut report
+``scripts/eco_checks.py``        no banned cell in the ECO database; at most 5% of the instances
+                                 added, removed, resized or moved against the signed-off database,
+                                 the replaced banned cells aside; every macro with the same master,
+                                 place and orientation; banned cells by the stage that made them
+``scripts/kit_update.py``        writes the updated kit's views and refuses an input that lacks a
+                                 banned cell or a Metal1 to Metal5 rules section
+``scripts/views.tcl``            writes the hand-off views and refuses a missing database or SPEF
+``tb/ceq_tb_internal.sv``        checks inside the block that sign-off cannot run (SRAM read enable,
+                                 interpolator valid tags, correlator accumulators, every clock gate's
+                                 edges against its group's work), built by ``make bench_internal``
+``scripts/power_tables.py``      clock and load duty of every register group on the workload
+                                 (``scripts/power_monitor.py`` generates the counters), and a sign-off
+                                 power report by unit, cell group and register group
+``scripts/clock_power.tcl``      clock network power on the tree's database, each gate weighted by its
+                                 share of the workload, before routing
+===============================  ====================================================================
 
 Each is seen to fail on a bad input through its ``_bad`` make target, as is ``make layout_picture``.
 ``banned_by_stage`` and ``unit_size`` are counts for the documents and have no bad case.

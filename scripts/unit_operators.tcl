@@ -33,14 +33,14 @@ set units [dict keys $unit_instances]
 # register's unit decides, and a register that matches none stops the run.
 set register_roles {
   lane buffering {
-    u_lane_*.rx_read_q* u_lane_*.weight_read_q*
+    u_lane_*.rx_read_q* u_lane_*.weight_read_q* u_lane_*.g_read* u_lane_*.*_read_done*
     u_lane_*.slot_valid* u_lane_*.slot_position* u_lane_*.entry_valid* u_lane_*.entry_carrier*
     u_lane_*.entry_address u_lane_*.window_address* u_lane_*.address_* u_lane_*.stage*
     u_lane_*.write_back u_lane_*.write_back_address u_lane_*.symbol_valid u_lane_*.symbol_last
   }
   lane state {
     u_lane_*.pass_issuing u_lane_*.phase u_lane_*.slot u_lane_*.output_pass u_lane_*.early_pass
-    u_lane_*.buffer u_lane_*.modulation_q u_lane_*.level_q
+    u_lane_*.buffer u_lane_*.modulation_q u_lane_*.level_q u_lane_*.write_back_skipped
     u_lane_*.rx_select* u_lane_*.rx_write??? u_lane_*.rx_address* u_lane_*.rx_full_mask*
     u_lane_*.weight_select u_lane_*.weight_ram_write u_lane_*.weight_ram_address u_lane_*.weight_ram_kind
     u_lane_*.loop_decision* u_lane_*.edge_snapshot u_lane_*.edge_slope* u_lane_*.edge_decision_out
