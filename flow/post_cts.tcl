@@ -163,8 +163,10 @@ foreach inst_name $pending {
 }
 
 # aclk latency matched to clk's
-# The earlier clock gets delay cells at its root until the two means lie within 0.1 ns at the slow corner.
-for {set round 0} {$round < 8} {incr round} {
+# The earlier clock gets buffers at its root until the two means lie within 0.1 ns at the slow corner. Delay cells
+# would take fewer cells, but they slow down more than the clock tree's buffers from the fast corner to the slow
+# one: with the latency of the gated tree, a gap of 2.1 ns filled with them left aclk 0.34 ns early at fast.
+for {set round 0} {$round < 30} {incr round} {
   set core_latency [mean_clock_arrival clk slow]
   set axi_latency [mean_clock_arrival aclk slow]
   set gap [expr {$core_latency - $axi_latency}]
@@ -176,12 +178,11 @@ for {set round 0} {$round < 8} {incr round} {
   set root [[$block findBTerm $port] getNet]
   set first [lindex [$root getITerms] 0]
   lassign [$first getAvgXY] found x y
-  set cell [expr {abs($gap) > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
-  insert_buffer -buffer_cell $cell -net [$root getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$root getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name ${port}_balance_$round -net_name ${port}_balance
   estimate_parasitics -placement
 }
-if {$round == 8} {
+if {$round == 30} {
   utl::warn FLW 944 "aclk and clk latencies still differ by more than 0.1 ns"
 }
 
