@@ -20,6 +20,8 @@ UNIT_PREFIXES = [
     ("u_rx_writer.", "frame control"),
     ("u_reset_sync_", "frame control"),
     ("u_tap_skid.", "frame control"),
+    ("u_gate_sample.", "frame control"),
+    ("u_gate_dft_word.", "frame control"),
     ("u_out.", "output"),
     ("u_symbol_skid.", "output"),
 ]
