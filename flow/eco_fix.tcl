@@ -274,7 +274,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 # Hold
 # Endpoints that repair_timing leaves short of its margin get a delay cell ahead of the endpoint, the smallest one
 # that the updated kit allows.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -verbose
 set delay_index 0
 for {set round 0} {$round < 3} {incr round} {
   set short {}
