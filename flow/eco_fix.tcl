@@ -249,6 +249,100 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts [format "SRAM clock %s now on %s, %.3f ns before the registers" $macro_pin [$net getName] $trial]
 }
 
+# Port registers
+# Sign-off holds each register on a port path within 0.5 ns of its clock's mean latency. The tree builder balances
+# the gated branches coarsely, and in the first gated run two clk port registers ended 0.528 ns late at slow. A
+# clk port register more than 0.45 ns late moves its clock pin up the tree, one net at a time and up to two nets,
+# where the net has room under the fanout limit, and keeps the net that brings it nearest the mean.
+set port_window 0.45
+proc clk_arrival_slow {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+# Registers reached from an input port, or reaching an output port, through logic
+proc port_flops {bterm} {
+  set found [dict create]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set queue [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward != [$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^sg13g2_s?df} [$master getName]]} {
+        dict set found [$inst getName] $inst
+      } elseif {![$master isBlock]} {
+        foreach other [$inst getITerms] {
+          if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set port_name [$bterm getName]
+  if {$port_name in {clk aclk rst_n aresetn scan_en test_mode} || [string match scan_* $port_name]
+      || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set port_registers [dict merge $port_registers [port_flops $bterm]]
+}
+set core_mean [mean_clock_arrival clk slow]
+set moved_port_clocks 0
+foreach register [lsort [dict keys $port_registers]] {
+  set iterm [[dict get $port_registers $register] findITerm CLK]
+  set pin [sta::find_pin [$iterm getName]]
+  set arrival [clk_arrival_slow $pin]
+  if {$arrival eq "" || $arrival - $core_mean <= $port_window} {
+    continue
+  }
+  set start [$iterm getNet]
+  set best [list [expr {abs($arrival - $core_mean)}] $start $arrival]
+  set net $start
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [driving_buffer $net]
+    if {$driver eq ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= 8} {
+      break
+    }
+    $iterm disconnect
+    $iterm connect $net
+    set trial [clk_arrival_slow $pin]
+    if {abs($trial - $core_mean) < [lindex $best 0]} {
+      set best [list [expr {abs($trial - $core_mean)}] $net $trial]
+    }
+  }
+  lassign $best off net trial
+  $iterm disconnect
+  $iterm connect $net
+  if {$net ne $start} {
+    incr moved_port_clocks
+  }
+  puts [format "Port register %s %.3f ns after the mean, now %.3f on %s" $register [expr {$arrival - $core_mean}] \
+    [expr {$trial - $core_mean}] [$net getName]]
+}
+puts "Port register clocks moved up the tree: $moved_port_clocks of [dict size $port_registers]"
+
 # Clock-pin slew
 # A register clock pin over the target at typical gets a clock buffer of its own beside it, which keeps the long
 # branch of the tree net off the pin.
