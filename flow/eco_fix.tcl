@@ -113,8 +113,15 @@ global_route -start_incremental
 
 # aclk against clk
 # The delay cells that balanced the two roots after the tree may each take another size from the ladder. Each round
-# tries every such swap, keeps the one that brings the mean latencies at slow closest, and stops within the limit.
+# tries every such swap, keeps the one that brings the mean latencies closest at the worse of slow and fast, and
+# stops within the limit at both. The tree stage balances at slow on estimated wires, and in the second gated run
+# routing left aclk 0.255 ns late at slow and 0.016 ns at fast, so both corners are judged here.
 # The updated kit bans the two smaller delay cells and sg13g2_buf_1, so they are not on the ladder.
+proc clock_gap_worst {} {
+  set slow [expr {[mean_clock_arrival aclk slow] - [mean_clock_arrival clk slow]}]
+  set fast [expr {[mean_clock_arrival aclk fast] - [mean_clock_arrival clk fast]}]
+  return [expr {abs($slow) > abs($fast) ? $slow : $fast}]
+}
 set balance_limit 0.08
 set ladder {sg13g2_dlygate4sd3_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set balance_cells {}
@@ -124,9 +131,9 @@ foreach inst [$block getInsts] {
   }
 }
 set balance_cells [lsort $balance_cells]
-for {set round 0} {$round < 2} {incr round} {
-  set gap [clock_gap]
-  puts [format "aclk minus clk mean latency at slow %.3f ns" $gap]
+for {set round 0} {$round < 12} {incr round} {
+  set gap [clock_gap_worst]
+  puts [format "aclk minus clk mean latency at the worse corner %.3f ns" $gap]
   if {abs($gap) <= $balance_limit} {
     break
   }
@@ -139,7 +146,7 @@ for {set round 0} {$round < 2} {incr round} {
         continue
       }
       replace_cell $name $cell
-      set trial [clock_gap]
+      set trial [clock_gap_worst]
       if {abs($trial) < abs($best_gap)} {
         set best [list $name $cell]
         set best_gap $trial
@@ -154,8 +161,8 @@ for {set round 0} {$round < 2} {incr round} {
   puts [format "Balance cell %s now %s, aclk minus clk %.3f ns" {*}$best $best_gap]
 }
 
-if {abs([clock_gap]) > $balance_limit} {
-  utl::warn FLW 951 [format "aclk and clk mean latencies at slow stay %.3f ns apart" [clock_gap]]
+if {abs([clock_gap_worst]) > $balance_limit} {
+  utl::warn FLW 951 [format "aclk and clk mean latencies stay %.3f ns apart at the worse corner" [clock_gap_worst]]
 }
 
 # SRAM clock lead
