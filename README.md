@@ -153,6 +153,10 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 with numpy runs the mode
 | `make eco`, `make signoff_eco` | release 1.0 only: the kit-update ECO of its `lanes1_fix` into `lanes1_eco` |
 | `make views`, `make eco_views` | hand-off views under `build/views` |
 | `make bench_lanes2`, `make bench_internal` | the two-lane bench and the checks inside the block |
+| `make bench_gates_bad` | each clock gate held open in turn, which the checks inside the block must refuse |
+| `make band_check`, `make band_vectors` | the band builder alone against the model, on vectors that reach every saturation and shift branch |
+| `make power_duty`, `make power_tables` | clock and load duty of every register group on the workload; with `INSTANCES=` and `NETLIST=` of a sign-off run, power by unit, cell group and register group |
+| `make clock_power` | clock network power on the tree's database, each gate weighted by its workload share |
 | `make vectors` | regenerate `tests/cases` from the model |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that a fresh clone builds from
