@@ -24,12 +24,16 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 014    1.1 RTL, ABC &nf mapping     place       +0.089    --         0        --        --     --          41,915  0.665
 015    release 1.1 at a29dcb6       fix         +0.818    +1.748     0        +0.031    0      0           47,902  --
 016    release 1.1 at 70bf2ff       sign-off    +0.637    --         0        +0.020    0      0           47,902  1.002
+017    1.2 RTL, two gate levels     cts         --        --         --       --        --     --          --      --
+018    1.2 at 98501a4               sign-off    +0.161    --         0        -0.040    0      0           48,996  1.009
+019    1.2 at 5372702, aclk bufs    sign-off    +0.166    --         0        -0.049    0      0           48,996  1.009
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
 :doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`,
 :doc:`006_clean_signoff_one_commit`, :doc:`007_kit_update_eco`, :doc:`008_release_run_097306c`,
-:doc:`009_release_run_73df722`, :doc:`010_area_recovery_synthesis`, :doc:`011_routed_release_11`, :doc:`012_release_run_70bf2ff`. Run 003 was timed with sign-off's parasitics but not signed off in full.
+:doc:`009_release_run_73df722`, :doc:`010_area_recovery_synthesis`, :doc:`011_routed_release_11`, :doc:`012_release_run_70bf2ff`, :doc:`013_power_gates_and_tree`,
+:doc:`014_routed_release_12`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
 Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 to 007 are
@@ -53,3 +57,6 @@ Run 015 is release 1.1's ``make design``; its figures are the fix stage's estima
 Run 016 is release 1.1: ``make signoff`` from a fresh clone of 70bf2ff ended in SIGNOFF PASS with every
 own check passing, and the block passed again under ``--release`` (sign-off's figures: setup at slow,
 hold at fast, both modes; cells at synthesis, area the sign-off's cell area).
+Run 017 is ``make cts`` on a copy of the first gated working tree, judged by the clock report alone. Runs 018
+and 019 are ``make signoff`` from fresh clones (sign-off's figures: setup at slow, hold at fast, both modes;
+cells at synthesis, area the sign-off's cell area); both failed on hold, port skew and the ``aclk`` goals.
