@@ -109,12 +109,15 @@ Limits of what was run and known weaknesses:
   release 1.1 code keeps as separate branches; a comparison with release 1.0's band builder over
   472,997 words, outside the project, found no difference.
 
-The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit a29dcb6
-(release 1.1's frozen RTL and outline) with an empty HOME: `ci: 20 passed, 0 failed` in 35 minutes,
-beside the flow of release 1.1. Besides sign-off's function checks, the flow to placement with the
-floorplan and early checks, and the reset and scan checks, they run the two-lane bench, the checks
-inside the block with their mutants, the reciprocal check, and the bad inputs of the kit update, the
-outline and the operator breakdown.
+The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 22dfd32 with an
+empty HOME: `ci: 26 passed, 0 failed in 721 s`, beside two flow runs of release 1.2. After the kit views,
+they run in three streams side by side, and the longest stream, the flow to placement, sets the time:
+
+| stream | steps and their times in that run |
+|---|---|
+| flow | `ci_flow` (synthesis, floorplan, placement and the floorplan check) 626 s, `ci_early` 21 s, `scan_sim_placed` 27 s, `scan_sim_bad` 29 s, `reset_x` 6 s, `reset_x_bad` 6 s, `clock_power_bad` 6 s |
+| function | `ci_function` (sign-off's lock, design, bench, coverage and mutants checks) 119 s |
+| benches | `bench_internal_bad` 247 s, `bench_internal` 66 s, `bench_lanes2` 52 s, `band_check` 5 s, `band_check_bad` 4 s, `recip_check` 4 s, `recip_check_bad` 3 s, `bench_gates_bad` 1 s (each gate's run stops at its first failure), and the bad inputs of the model, path excerpts, floorplan, outline, operator breakdown, kit update and power tables, each under 2 s |
 
 ## Layout of the repository
 
