@@ -137,3 +137,9 @@ max = 47500
 [[goal]]
 figure = "die_area_um2"
 max = 7317400
+
+# Power of release 1.2 on the workload at typical, 20% under release 1.1's 35.09 mW, as the power plan of the
+# specification sets it
+[[goal]]
+figure = "power_mw"
+max = 28.0
