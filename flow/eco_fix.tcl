@@ -112,15 +112,18 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # aclk against clk
-# The delay cells that balanced the two roots after the tree may each take another size from the ladder. Each round
-# tries every such swap, keeps the one that brings the mean latencies closest at the worse of slow and fast, and
-# stops within the limit at both. The tree stage balances at slow on estimated wires, and in the second gated run
-# routing left aclk 0.255 ns late at slow and 0.016 ns at fast, so both corners are judged here.
+# The cells that balanced the two roots after the tree may each take another size from the ladder. The tree stage
+# balances at slow on estimated wires, and in the second gated run routing left aclk 0.255 ns late at slow and
+# 0.016 ns at fast, so both corners are judged here. Each swap is tried once and its change at slow and fast noted.
+# The swaps are then taken one by one, each time the one whose noted change brings the worse corner closest, with
+# the gaps measured again after each, until both lie within the limit or no swap helps.
 # The updated kit bans the two smaller delay cells and sg13g2_buf_1, so they are not on the ladder.
-proc clock_gap_worst {} {
-  set slow [expr {[mean_clock_arrival aclk slow] - [mean_clock_arrival clk slow]}]
-  set fast [expr {[mean_clock_arrival aclk fast] - [mean_clock_arrival clk fast]}]
-  return [expr {abs($slow) > abs($fast) ? $slow : $fast}]
+proc clock_gaps {} {
+  return [list [expr {[mean_clock_arrival aclk slow] - [mean_clock_arrival clk slow]}] \
+    [expr {[mean_clock_arrival aclk fast] - [mean_clock_arrival clk fast]}]]
+}
+proc worse {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
 }
 set balance_limit 0.08
 set ladder {sg13g2_dlygate4sd3_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -131,14 +134,10 @@ foreach inst [$block getInsts] {
   }
 }
 set balance_cells [lsort $balance_cells]
-for {set round 0} {$round < 12} {incr round} {
-  set gap [clock_gap_worst]
-  puts [format "aclk minus clk mean latency at the worse corner %.3f ns" $gap]
-  if {abs($gap) <= $balance_limit} {
-    break
-  }
-  set best ""
-  set best_gap $gap
+set gaps [clock_gaps]
+puts [format "aclk minus clk mean latency %.3f ns at slow, %.3f ns at fast" {*}$gaps]
+set swaps {}
+if {[worse $gaps] > $balance_limit} {
   foreach name $balance_cells {
     set current [[[$block findInst $name] getMaster] getName]
     foreach cell $ladder {
@@ -146,23 +145,40 @@ for {set round 0} {$round < 12} {incr round} {
         continue
       }
       replace_cell $name $cell
-      set trial [clock_gap_worst]
-      if {abs($trial) < abs($best_gap)} {
-        set best [list $name $cell]
-        set best_gap $trial
-      }
+      lassign [clock_gaps] slow fast
+      lappend swaps [list $name $cell [expr {$slow - [lindex $gaps 0]}] [expr {$fast - [lindex $gaps 1]}]]
     }
     replace_cell $name $current
+  }
+}
+while {[worse $gaps] > $balance_limit && [llength $swaps]} {
+  set best ""
+  set best_worse [worse $gaps]
+  foreach swap $swaps {
+    lassign $swap name cell slow_change fast_change
+    set estimate [worse [list [expr {[lindex $gaps 0] + $slow_change}] [expr {[lindex $gaps 1] + $fast_change}]]]
+    if {$estimate < $best_worse} {
+      set best $swap
+      set best_worse $estimate
+    }
   }
   if {$best eq ""} {
     break
   }
-  replace_cell {*}$best
-  puts [format "Balance cell %s now %s, aclk minus clk %.3f ns" {*}$best $best_gap]
+  lassign $best name cell
+  set current [[[$block findInst $name] getMaster] getName]
+  replace_cell $name $cell
+  set trial [clock_gaps]
+  set swaps [lsearch -all -inline -not -index 0 $swaps $name]
+  if {[worse $trial] >= [worse $gaps]} {
+    replace_cell $name $current
+    continue
+  }
+  set gaps $trial
+  puts [format "Balance cell %s now %s, aclk minus clk %.3f ns at slow, %.3f ns at fast" $name $cell {*}$gaps]
 }
-
-if {abs([clock_gap_worst]) > $balance_limit} {
-  utl::warn FLW 951 [format "aclk and clk mean latencies stay %.3f ns apart at the worse corner" [clock_gap_worst]]
+if {[worse $gaps] > $balance_limit} {
+  utl::warn FLW 951 [format "aclk and clk mean latencies stay %.3f and %.3f ns apart at slow and fast" {*}$gaps]
 }
 
 # SRAM clock lead
@@ -256,11 +272,28 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts [format "SRAM clock %s now on %s, %.3f ns before the registers" $macro_pin [$net getName] $trial]
 }
 
+# Clock-pin slew
+# A register clock pin over the target at typical gets a clock buffer of its own beside it, which keeps the long
+# branch of the tree net off the pin.
+set clock_slew_target 0.145
+set clock_buffer_index 0
+foreach pin_name [steep_clock_pins $clock_slew_target] {
+  lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name fix_clock_buffer_$clock_buffer_index -net_name fix_clock_$clock_buffer_index
+  [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
+  incr clock_buffer_index
+}
+puts "Clock buffers beside register clock pins: $clock_buffer_index"
+
 # Port registers
 # Sign-off holds each register on a port path within 0.5 ns of its clock's mean latency. The tree builder balances
-# the gated branches coarsely, and in the first gated run two clk port registers ended 0.528 ns late at slow. A
-# clk port register more than 0.45 ns late moves its clock pin up the tree, one net at a time and up to two nets,
-# where the net has room under the fanout limit, and keeps the net that brings it nearest the mean.
+# the gated branches coarsely, and in the first gated run two clk port registers ended 0.528 ns late at slow, both
+# behind a clock buffer of their own from the step above. A clk port register more than 0.45 ns late moves up the
+# tree, one net at a time and up to two nets, where the net has room under the fanout limit, and keeps the net
+# that brings it nearest the mean. Where a buffer drives its clock pin alone, the buffer's input moves and the
+# buffer stays beside the pin.
 set port_window 0.45
 proc clk_arrival_slow {pin} {
   sta::worst_slack_cmd max
@@ -316,6 +349,10 @@ set moved_port_clocks 0
 foreach register [lsort [dict keys $port_registers]] {
   set iterm [[dict get $port_registers $register] findITerm CLK]
   set pin [sta::find_pin [$iterm getName]]
+  set own [driving_buffer [$iterm getNet]]
+  if {$own ne "" && [llength [[$iterm getNet] getITerms]] == 2} {
+    set iterm [$own findITerm A]
+  }
   set arrival [clk_arrival_slow $pin]
   if {$arrival eq "" || $arrival - $core_mean <= $port_window} {
     continue
@@ -349,21 +386,6 @@ foreach register [lsort [dict keys $port_registers]] {
     [expr {$trial - $core_mean}] [$net getName]]
 }
 puts "Port register clocks moved up the tree: $moved_port_clocks of [dict size $port_registers]"
-
-# Clock-pin slew
-# A register clock pin over the target at typical gets a clock buffer of its own beside it, which keeps the long
-# branch of the tree net off the pin.
-set clock_slew_target 0.145
-set clock_buffer_index 0
-foreach pin_name [steep_clock_pins $clock_slew_target] {
-  lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin_name] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name fix_clock_buffer_$clock_buffer_index -net_name fix_clock_$clock_buffer_index
-  [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] setSigType CLOCK
-  incr clock_buffer_index
-}
-puts "Clock buffers beside register clock pins: $clock_buffer_index"
 
 # Slew, capacitance and fanout
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
