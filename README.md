@@ -33,29 +33,49 @@ in placement RC and extraction alike). Release 1.1 is commit 70bf2ff (tag `v1.1`
 views` built. Later commits change only records, `runs/signoff.csv`, this README and the picture. The
 record compares every sign-off figure of 1.1 with a fresh sign-off of 1.0 at 73df722.
 
-| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status |
-|---|---|---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met |
-| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met |
-| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.020 ns at fast, both modes (+0.057 slow, +0.047 typ) | met |
-| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains, 5,870 flops, 3 lockup latches, flushed | met |
-| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | sdc 21 of 21, constrained 19 of 19 | met |
-| outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | met |
-| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` 0 misses | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | routing 6 of 6 | met |
-| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | 0.060% (fed at the TopMetal1 block pins) | met |
-| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met |
-| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals 0.084 and -0.047 | met |
-| clock fanout | the kit's limit of eight loads per clock cell, antenna diodes aside (sign-off's electrical check) | at most 8 | at most 8 | largest 8 logic loads (11 with antenna diodes); electrical 19 of 19 | met |
-| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met |
-| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 | met |
-| ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only |
-| frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 | met |
-| cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013), 66,642 placed | aim missed by 4,902 |
-| power | (reported) | 37.12 mW, workload, typical; clock network 17.09 | 37.72 mW | 35.09 mW; clock network 15.37 | reported |
-| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met (extra rules and density not run) |
+| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 019, 5372702) | 1.2 status |
+|---|---|---|---|---|---|---|---|
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met | +0.166 ns at slow (shift +15.822) | met |
+| AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met | included above | met |
+| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.020 ns at fast, both modes (+0.057 slow, +0.047 typ) | met | -0.049 ns at fast, -0.013 at typ, +0.006 at slow, both modes (three scan paths) | missed in run 019; fix stage margin raised |
+| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains, 5,870 flops, 3 lockup latches, flushed | met | 8 chains, 5,938 flops, 4 lockup latches, flushed | met |
+| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | sdc 21 of 21, constrained 19 of 19 | met | sdc and constrained pass | met |
+| outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | met | 7,317,366 um2, 3023.48 x 2420.18 um, the outline of 1.1 | met |
+| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` 0 misses | met | pins, pin order and macro places of 1.1 | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | routing 6 of 6 | met | routing passes | met |
+| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | 0.060% (fed at the TopMetal1 block pins) | met | 0.045% (fed at the TopMetal1 block pins) | met |
+| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met | 0.530 to 0.851 ns at slow | met |
+| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals 0.084 and -0.047 | met | 0.255 ns at slow, 0.016 at fast by the clock report; sign-off's goals 0.202 and 0.038 | missed in run 019; fix stage now balances both corners |
+| clock fanout | the kit's limit of eight loads per clock cell, antenna diodes aside (sign-off's electrical check) | at most 8 | at most 8 | largest 8 logic loads (11 with antenna diodes); electrical 19 of 19 | met | electrical 19 of 19 | met |
+| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met | not run in run 019 (the own checks stopped at the clock report) | open |
+| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 | met | not run in run 019 | open |
+| ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only | -- | release 1.0 only |
+| frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 | met | 37,904 | met |
+| cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013), 66,642 placed | aim missed by 4,902 | 48,996 after synthesis, +1,094 for 42 clock gates; 62,867 placed against 66,642, with 1,382 shared tie cells | reported |
+| power | (reported) | 37.12 mW, workload, typical; clock network 17.09 | 37.72 mW | 35.09 mW; clock network 15.37 | reported | 25.87 mW, workload, typical; clock network 11.34, registers 7.48; goal at most 28.0 | met in run 019 (goal added after it) |
+| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met (extra rules and density not run) | 3 of 3, 11 of 11 | met (extra rules and density not run) |
 
 ## Status
+
+Release 1.2 lowers the power of release 1.1 at the same function, clock, outline, pins and macro places, so
+that it drops into the chip in 1.1's place. Its RTL is frozen at commit 98501a4: 42 clock gates, one load
+signal per register group, and the fourth pass no longer writing its decisions back (doc/plan.rst, "Power
+recovery for release 1.2", with its review in doc/design_review.rst). At placement its worst setup slack
+at slow was -0.10 ns before the tree, within 5% of the period, and the routed runs met setup. It is not
+signed off yet. The last two routed runs (018 and 019, `runs/014_routed_release_12.rst`) signed off at
+25.85 and 25.87 mW on the workload against 35.09 mW for 1.1 (-26%), with every check passing but three:
+
+- hold: three scan paths between gated branches missed by up to 0.049 ns at fast, where the fix stage's
+  timing with the flow's SPEF had them at +0.031 ns. The fix stage now repairs hold to 0.12 ns.
+- clocks: three clk port registers by the demapper pins stood 0.546 ns after the mean at slow, against 0.5.
+  The fix stage now moves such a register's clock up the tree after its clock-pin buffers are placed.
+- goals: routing moved the `aclk` balance by 0.2 to 0.4 ns from the tree stage's estimate, and the fix stage
+  balanced at slow alone. It now balances the worse of slow and fast.
+
+The three changes were tried on run 019's routed database by scripts outside the flow, which showed the
+port registers at 0.10 ns and `aclk` at 0.072 and -0.042 ns; `make signoff` from a fresh clone of
+commit 2b11ed8 is the run that will show them in the flow. Each miss stands in `signoff/pending` with its
+figure until then.
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
