@@ -94,10 +94,12 @@ export PRE_CTS_TCL = $(CEQ_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(CEQ_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
-# The fix stage times hold with the flow's one SPEF, while sign-off extracts each corner with its own RC. With the
-# gated tree of release 1.2, scan paths between gated branches met hold by 0.031 ns there and missed it by 0.040 ns
-# at sign-off's fast corner, so the fix stage keeps a wider margin.
-export FIX_HOLD_MARGIN = 0.12
+# The fix stage times hold with the flow's one SPEF and all corners in one session, while sign-off extracts each
+# corner with its own RC and takes each corner's port budgets from a register at that corner's mean. With the gated
+# tree of release 1.2, scan paths between gated branches met hold by 0.031 ns there and missed it by 0.040 ns at
+# sign-off's fast corner, and at a margin of 0.12 ns a DFT input behind its gate still missed by 0.014 ns, so the
+# fix stage keeps a wider margin.
+export FIX_HOLD_MARGIN = 0.25
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

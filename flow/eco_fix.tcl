@@ -290,11 +290,13 @@ puts "Clock buffers beside register clock pins: $clock_buffer_index"
 # Port registers
 # Sign-off holds each register on a port path within 0.5 ns of its clock's mean latency. The tree builder balances
 # the gated branches coarsely, and in the first gated run two clk port registers ended 0.528 ns late at slow, both
-# behind a clock buffer of their own from the step above. A clk port register more than 0.45 ns late moves up the
+# behind a clock buffer of their own from the step above. A late clk port register moves up the
 # tree, one net at a time and up to two nets, where the net has room under the fanout limit, and keeps the net
 # that brings it nearest the mean. Where a buffer drives its clock pin alone, the buffer's input moves and the
 # buffer stays beside the pin.
-set port_window 0.45
+# The new clock buffers' nets carry no extracted wires yet, so the registers read earlier here than in sign-off (under
+# 0.45 ns against 0.51 to 0.55 ns in run 019), and the stage moves those more than 0.3 ns late.
+set port_window 0.3
 proc clk_arrival_slow {pin} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
