@@ -65,3 +65,21 @@ the routed wires, now judges the worse of slow and fast over up to twelve swaps 
 The SRAM clock leads, which were 0.477 to 0.494 ns at five macros after the tree, passed the own clock
 report after the fix stage in run 019. Scan passed there: 8 chains, 5,938 flops, 4 lockup latches, 1,526
 shift cycles, 0 mismatches.
+
+Runs 020 and 021
+----------------
+
+Run 020 took run 019's routed database through the fix stage of commit 22dfd32 (hold margin 0.12 ns,
+``aclk`` judged at both corners) and signed it off with commit 3b23165, whose changes from 22dfd32 are
+the power goal and documents. The fix stage reached 0.060 ns for ``aclk`` in nine swaps over 36 minutes.
+Sign-off's slack check still failed on one input path, from ``dft_data[32]`` to the DFT word register
+behind its gate, by 0.014 ns at fast in both modes. The fix stage had it at +0.120 ns: it times all three
+corners in one session, where the port budgets count from one register near the mean of every corner,
+while sign-off takes each corner's own. The port step moved no register in this run, since it ran before the
+clock-pin buffers that made the three registers late.
+
+Run 021 took the same database through the fix stage of 2b11ed8, with the port step after the clock-pin
+buffers and the faster balance (4 minutes, 0.072 and -0.042 ns). The port step again moved no register:
+on the new buffers' unrouted nets the three registers read under 0.45 ns, against 0.51 to 0.55 ns after
+routing. The run was stopped before sign-off. Commit d75d197 moves port registers more than 0.3 ns late
+and repairs hold to 0.25 ns.

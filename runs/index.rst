@@ -27,6 +27,8 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 017    1.2 RTL, two gate levels     cts         --        --         --       --        --     --          --      --
 018    1.2 at 98501a4               sign-off    +0.161    --         0        -0.040    0      0           48,996  1.009
 019    1.2 at 5372702, aclk bufs    sign-off    +0.166    --         0        -0.049    0      0           48,996  1.009
+020    1.2, 019 fixed at 22dfd32    sign-off    --        --         0        -0.014    0      0           48,996  --
+021    1.2, 019 fixed at 2b11ed8    fix         --        --         --       --        --     --          48,996  --
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
@@ -60,3 +62,5 @@ hold at fast, both modes; cells at synthesis, area the sign-off's cell area).
 Run 017 is ``make cts`` on a copy of the first gated working tree, judged by the clock report alone. Runs 018
 and 019 are ``make signoff`` from fresh clones (sign-off's figures: setup at slow, hold at fast, both modes;
 cells at synthesis, area the sign-off's cell area); both failed on hold, port skew and the ``aclk`` goals.
+Runs 020 and 021 run the fix stage of a later commit on run 019's routed database; run 021 was stopped before
+sign-off.

@@ -72,10 +72,11 @@ signed off yet. The last two routed runs (018 and 019, `runs/014_routed_release_
 - goals: routing moved the `aclk` balance by 0.2 to 0.4 ns from the tree stage's estimate, and the fix stage
   balanced at slow alone. It now balances the worse of slow and fast.
 
-The three changes were tried on run 019's routed database by scripts outside the flow, which showed the
-port registers at 0.10 ns and `aclk` at 0.072 and -0.042 ns; `make signoff` from a fresh clone of
-commit 2b11ed8 is the run that will show them in the flow. Each miss stands in `signoff/pending` with its
-figure until then.
+On run 019's routed database the fix stage of later commits brought `aclk` to 0.060 ns (run 020), but a
+DFT input behind its gate then missed hold by 0.014 ns at fast, and the port step, run on unrouted clock
+buffers, moved no register (runs 020 and 021). Commit d75d197 repairs hold to 0.25 ns and moves port
+registers more than 0.3 ns late; `make signoff FLOW_CORES=6 SIGNOFF_CORES=6` from a fresh clone of it is
+running. Each miss stands in `signoff/pending` with its figure until a run clears it.
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
