@@ -72,9 +72,12 @@ signed off yet. The last two routed runs (018 and 019, `runs/014_routed_release_
 - goals: routing moved the `aclk` balance by 0.2 to 0.4 ns from the tree stage's estimate, and the fix stage
   balanced at slow alone. It now balances the worse of slow and fast.
 
-On run 019's routed database the fix stage of later commits brought `aclk` to 0.060 ns (run 020), but a
-DFT input behind its gate then missed hold by 0.014 ns at fast, and the port step, run on unrouted clock
-buffers, moved no register (runs 020 and 021). Commit d75d197 repairs hold to 0.25 ns and moves port
+On run 019's routed database the fix stage of commit 22dfd32 (run 020, signed off with 3b23165, which adds
+the power goal) cleared the scan paths' hold and the `aclk` goals (0.013 and -0.032 ns; clock report 0.063
+and -0.055 ns), passed the power goal at 25.92 mW, and every own check passed (scan, clock report, hold
+buffers 2.00%, four-state reset, floorplan, banned cells). Sign-off still failed two checks: a DFT input
+behind its gate missed hold by 0.014 ns at fast, and the port step, run before the clock-pin buffers that
+make the three registers late, moved none of them (0.531 ns). Commit d75d197 repairs hold to 0.25 ns and moves port
 registers more than 0.3 ns late; `make signoff FLOW_CORES=6 SIGNOFF_CORES=6` from a fresh clone of it is
 running. Each miss stands in `signoff/pending` with its figure until a run clears it.
 
