@@ -72,11 +72,20 @@ Runs 020 and 021
 Run 020 took run 019's routed database through the fix stage of commit 22dfd32 (hold margin 0.12 ns,
 ``aclk`` judged at both corners) and signed it off with commit 3b23165, whose changes from 22dfd32 are
 the power goal and documents. The fix stage reached 0.060 ns for ``aclk`` in nine swaps over 36 minutes.
-Sign-off's slack check still failed on one input path, from ``dft_data[32]`` to the DFT word register
+Sign-off ended::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    figures: ... power_mw=25.919 ... setup_slack_ns=0.16445 hold_slack_ns=-0.013827 ...
+             aclk_balance_slow_ns=0.01262 aclk_balance_fast_ns=-0.0321
+    SIGNOFF FAIL ceq (not signed off): 26 passed; failed: slack, clocks
+
+and every own check passed: scan (8 chains, 5,938 flops, 1,526 shift cycles), the clock report (``aclk``
+0.063 ns at slow and -0.055 ns at fast), hold buffers 2.00%, four-state reset, floorplan, banned cells.
+The slack check failed on one input path, from ``dft_data[32]`` to the DFT word register
 behind its gate, by 0.014 ns at fast in both modes. The fix stage had it at +0.120 ns: it times all three
 corners in one session, where the port budgets count from one register near the mean of every corner,
 while sign-off takes each corner's own. The port step moved no register in this run, since it ran before the
-clock-pin buffers that made the three registers late.
+clock-pin buffers that made the three registers late, and the clocks check failed at 0.531 ns.
 
 Run 021 took the same database through the fix stage of 2b11ed8, with the port step after the clock-pin
 buffers and the faster balance (4 minutes, 0.072 and -0.042 ns). The port step again moved no register:
