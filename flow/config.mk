@@ -97,9 +97,10 @@ export HOLD_SLACK_MARGIN = 0.03
 # The fix stage times hold with the flow's one SPEF and all corners in one session, while sign-off extracts each
 # corner with its own RC and takes each corner's port budgets from a register at that corner's mean. With the gated
 # tree of release 1.2, scan paths between gated branches met hold by 0.031 ns there and missed it by 0.040 ns at
-# sign-off's fast corner, and at a margin of 0.12 ns a DFT input behind its gate still missed by 0.014 ns, so the
-# fix stage keeps a wider margin.
-export FIX_HOLD_MARGIN = 0.25
+# sign-off's fast corner, and at a margin of 0.12 ns a DFT input behind its gate still missed by 0.014 ns. A margin
+# of 0.25 ns cleared it but took 10.2% of the standard-cell area in hold buffers, over the 10% limit, so the fix
+# stage repairs to 0.16 ns.
+export FIX_HOLD_MARGIN = 0.16
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
