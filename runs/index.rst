@@ -29,13 +29,14 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 019    1.2 at 5372702, aclk bufs    sign-off    +0.166    --         0        -0.049    0      0           48,996  1.009
 020    1.2, 019 fixed at 22dfd32    sign-off    --        --         0        -0.014    0      0           48,996  --
 021    1.2, 019 fixed at 2b11ed8    fix         --        --         --       --        --     --          48,996  --
+022    1.2, 019 fixed at d75d197    sign-off    +0.170    --         0        +0.068    0      0           48,996  1.106
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
 :doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`,
 :doc:`006_clean_signoff_one_commit`, :doc:`007_kit_update_eco`, :doc:`008_release_run_097306c`,
 :doc:`009_release_run_73df722`, :doc:`010_area_recovery_synthesis`, :doc:`011_routed_release_11`, :doc:`012_release_run_70bf2ff`, :doc:`013_power_gates_and_tree`,
-:doc:`014_routed_release_12`. Run 003 was timed with sign-off's parasitics but not signed off in full.
+:doc:`014_routed_release_12`, :doc:`015_release_12_signoff`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
 Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 to 007 are
@@ -64,3 +65,4 @@ and 019 are ``make signoff`` from fresh clones (sign-off's figures: setup at slo
 cells at synthesis, area the sign-off's cell area); both failed on hold, port skew and the ``aclk`` goals.
 Runs 020 and 021 run the fix stage of a later commit on run 019's routed database; run 021 was stopped before
 sign-off.
+Run 022 passed sign-off but for its stale pending rows, and failed the own hold-buffer area check (10.20%).
