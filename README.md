@@ -77,9 +77,14 @@ the power goal) cleared the scan paths' hold and the `aclk` goals (0.013 and -0.
 and -0.055 ns), passed the power goal at 25.92 mW, and every own check passed (scan, clock report, hold
 buffers 2.00%, four-state reset, floorplan, banned cells). Sign-off still failed two checks: a DFT input
 behind its gate missed hold by 0.014 ns at fast, and the port step, run before the clock-pin buffers that
-make the three registers late, moved none of them (0.531 ns). Commit d75d197 repairs hold to 0.25 ns and moves port
-registers more than 0.3 ns late; `make signoff FLOW_CORES=6 SIGNOFF_CORES=6` from a fresh clone of it is
-running. Each miss stands in `signoff/pending` with its figure until a run clears it.
+make the three registers late, moved none of them (0.531 ns). Commit d75d197 repaired hold to 0.25 ns and moved port
+registers more than 0.3 ns late. On run 019's database (run 022, `runs/015_release_12_signoff.rst`) that
+cleared hold (+0.068 ns at fast), port skew (0.394 ns) and the `aclk` goals (0.027 and -0.033 ns) at
+26.69 mW, with setup at +0.170 ns, and sign-off's only failures were pending rows with nothing failing
+under them, so the list is empty. The own hold-buffer check then failed at 10.20% of the standard-cell
+area against 10%, so the fix stage now repairs hold to 0.16 ns (commit 4a782ca). The candidate run is
+`make design` from a fresh clone of d75d197 (6 threads) followed by the fix stage and sign-off at 4a782ca,
+whose changes from d75d197 are that margin, the empty pending list and documents.
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
