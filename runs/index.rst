@@ -30,6 +30,7 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 020    1.2, 019 fixed at 22dfd32    sign-off    --        --         0        -0.014    0      0           48,996  --
 021    1.2, 019 fixed at 2b11ed8    fix         --        --         --       --        --     --          48,996  --
 022    1.2, 019 fixed at d75d197    sign-off    +0.170    --         0        +0.068    0      0           48,996  1.106
+023    1.2 candidate at 4a782ca     sign-off    +0.165    --         0        +0.017    0      0           48,996  1.026
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
@@ -66,3 +67,4 @@ cells at synthesis, area the sign-off's cell area); both failed on hold, port sk
 Runs 020 and 021 run the fix stage of a later commit on run 019's routed database; run 021 was stopped before
 sign-off.
 Run 022 passed sign-off but for its stale pending rows, and failed the own hold-buffer area check (10.20%).
+Run 023 ended in SIGNOFF PASS with every own check passing (record 015).

@@ -1,20 +1,20 @@
 name,figure,value
-ceq,aclk_balance_fast_ns,-0.0467654
-ceq,aclk_balance_slow_ns,0.0842084
+ceq,aclk_balance_fast_ns,-0.0320388
+ceq,aclk_balance_slow_ns,0.0240422
 ceq,bench_frame_cycles,37904
-ceq,cell_area_um2,1.00229e+06
+ceq,cell_area_um2,1.02635e+06
 ceq,core_area_um2,7.11562e+06
 ceq,die_area_um2,7.31737e+06
 ceq,excepted_endpoints,10
 ceq,exceptions,7
-ceq,hold_slack_ns,0.019556
+ceq,hold_slack_ns,0.017394
 ceq,max_delays_ns,5
 ceq,period_ns,11.111
-ceq,power_mw,35.0923
-ceq,setup_slack_ns,0.637334
-ceq,synth_cells,99228
-ceq,timed_endpoints,24684
-ceq,wire_length_um,3.4013e+06
+ceq,power_mw,26.0008
+ceq,setup_slack_ns,0.164862
+ceq,synth_cells,102680
+ceq,timed_endpoints,25026
+ceq,wire_length_um,3.4014e+06
 ceq_eco,aclk_balance_fast_ns,-0.0505109
 ceq_eco,aclk_balance_slow_ns,0.0577343
 ceq_eco,bench_frame_cycles,37910

@@ -82,9 +82,13 @@ registers more than 0.3 ns late. On run 019's database (run 022, `runs/015_relea
 cleared hold (+0.068 ns at fast), port skew (0.394 ns) and the `aclk` goals (0.027 and -0.033 ns) at
 26.69 mW, with setup at +0.170 ns, and sign-off's only failures were pending rows with nothing failing
 under them, so the list is empty. The own hold-buffer check then failed at 10.20% of the standard-cell
-area against 10%, so the fix stage now repairs hold to 0.16 ns (commit 4a782ca). The candidate run is
-`make design` from a fresh clone of d75d197 (6 threads) followed by the fix stage and sign-off at 4a782ca,
-whose changes from d75d197 are that margin, the empty pending list and documents.
+area against 10%, so the fix stage now repairs hold to 0.16 ns (commit 4a782ca). In the candidate run (run 023, record 015) `make design` ran in a fresh clone of d75d197 and the fix
+stage and sign-off at 4a782ca, whose changes from d75d197 are that margin, the empty pending list and
+documents. It ended in `SIGNOFF PASS ceq: 28 passed` with every own check passing: 26.00 mW against 35.09
+mW for 1.1 (-25.9%; clock tree 11.29 against 15.36, registers 7.47 against 12.37), setup +0.165 ns at
+slow, hold +0.017 ns, `aclk` 0.024 and -0.032 ns, hold buffers 3.11%, scan 8 chains of 5,938 flops.
+Still open: one `make signoff` from a fresh clone of the release commit, `--release` and `make views`
+(started after run 023, not ended when this was written), and the tag `v1.2`.
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
