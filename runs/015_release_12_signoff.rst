@@ -77,6 +77,7 @@ synthesis rose from 47,902 to 48,996 (42 clock gates and their enables), while s
 cells from 7,268 to 1,382. The layout picture is ``runs/release_4a782ca_layout.png``.
 
 Not run: this is not one ``make signoff`` from a fresh clone of 4a782ca, since the design stage ran at
-d75d197 and only the fix stage and sign-off at 4a782ca. ``make release_block`` (``--release``) and
-``make views`` were started after it and had not ended when this record was written. The kit's extra DRC
+d75d197 and only the fix stage and sign-off at 4a782ca. ``make release_block`` (``--release``) on the same database ended in
+``SIGNOFF PASS ceq: 29 passed`` (``runs/release_4a782ca_block_release.txt``); ``make views`` after it had not
+ended when this record was written. The kit's extra DRC
 rules and density were not run.

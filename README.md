@@ -87,8 +87,9 @@ stage and sign-off at 4a782ca, whose changes from d75d197 are that margin, the e
 documents. It ended in `SIGNOFF PASS ceq: 28 passed` with every own check passing: 26.00 mW against 35.09
 mW for 1.1 (-25.9%; clock tree 11.29 against 15.36, registers 7.47 against 12.37), setup +0.165 ns at
 slow, hold +0.017 ns, `aclk` 0.024 and -0.032 ns, hold buffers 3.11%, scan 8 chains of 5,938 flops.
-Still open: one `make signoff` from a fresh clone of the release commit, `--release` and `make views`
-(started after run 023, not ended when this was written), and the tag `v1.2`.
+`make release_block` (`--release`) on the same database then ended in `SIGNOFF PASS ceq: 29 passed`.
+Still open: one `make signoff` from a fresh clone of the release commit, `make views` after the release
+run, the 1.2 column of the table above (it shows run 019), and the tag `v1.2`.
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
