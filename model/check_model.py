@@ -27,8 +27,8 @@ def check_sequence():
     # Continue the recurrence past one period
     extended = list(bits)
     while len(extended) < 255 + 255:
-        i = len(extended) - 8
-        extended.append(extended[i + 4] ^ extended[i + 3] ^ extended[i + 2] ^ extended[i])
+        n = len(extended)
+        extended.append(extended[n - 1] ^ extended[n - 5] ^ extended[n - 6] ^ extended[n - 8])
     states = {tuple(extended[i:i + 8]) for i in range(255)}
     check("m-sequence period 255", extended[255:] == bits and len(states) == 255)
 

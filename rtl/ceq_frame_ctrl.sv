@@ -1,8 +1,9 @@
 // Frame controller. It checks every block from the DFT engine, routes bodies into the receive
-// buffers and responses into the band builder, pairs each mean response with the latest waiting
-// body and the oldest outstanding tap block, and runs the four passes once the band is written.
-// It also holds the two settings copies, taken when the interpolator starts a body and freed when
-// that body's last symbol leaves or its response is discarded.
+// buffers and responses into the band builder, and runs the four passes once the band is written.
+// A mean response answers the oldest tap block sent before its first word, and pairs with that tap
+// block's own body, found by counting the bodies that entered the engine after it. The controller
+// also holds the two settings copies, taken when the interpolator starts a body and freed when that
+// body's last symbol leaves or its response is discarded.
 
 module ceq_frame_ctrl #(
     parameter int N_LANES = 2
@@ -21,6 +22,7 @@ module ceq_frame_ctrl #(
     output logic        interp_grant,
     output logic [31:0] threshold,
     input  logic        tap_block_done,
+    input  logic [1:0]  tap_block_behind,
 
     input  logic [2:0]  active_modulation,
     input  logic [31:0] active_threshold,
@@ -85,9 +87,10 @@ module ceq_frame_ctrl #(
         SEQUENCE_OUTPUT_WAIT
     } sequence_t;
 
-    // Input queue, four words so that the stream runs at full rate behind the registered dft_ready
+    // Input queue, four words so that the stream runs at full rate behind the registered dft_ready. Each
+    // word carries the count of tap blocks done when it arrived.
 
-    logic [50:0] queue_word [4];
+    logic [52:0] queue_word [4];
     logic [1:0]  queue_read;
     logic [1:0]  queue_write;
     logic [2:0]  queue_count;
@@ -96,14 +99,16 @@ module ceq_frame_ctrl #(
     logic [47:0] word_data;
     logic [1:0]  word_kind;
     logic        word_last;
+    logic [1:0]  word_stamp;
+    logic [1:0]  done_count;
 
     // We read the queue only as a whole array, through this function. Synthesis would otherwise take it
     // for a memory, and Yosys cannot map a memory whose words load on different gated clocks.
-    function automatic logic [50:0] queue_entry(input logic [50:0] words [4], input logic [1:0] index);
+    function automatic logic [52:0] queue_entry(input logic [52:0] words [4], input logic [1:0] index);
         return words[index];
     endfunction
 
-    assign {word_last, word_kind, word_data} = queue_entry(queue_word, queue_read);
+    assign {word_stamp, word_last, word_kind, word_data} = queue_entry(queue_word, queue_read);
     assign queue_count_next = queue_count + 3'(dft_word_valid) - 3'(queue_pop);
 
     always_ff @(posedge clk) begin
@@ -141,7 +146,7 @@ module ceq_frame_ctrl #(
 
         always_ff @(posedge queue_clk) begin
             if (queue_load) begin
-                queue_word[i] <= {dft_word_last, dft_word_kind, dft_word_data};
+                queue_word[i] <= {done_count, dft_word_last, dft_word_kind, dft_word_data};
             end
         end
     end
@@ -206,9 +211,10 @@ module ceq_frame_ctrl #(
         end
     end
 
-    // Tap blocks sent and not yet answered, oldest first
+    // Tap blocks sent and not yet answered, oldest first, with their copy and the bodies behind them
 
     logic       tap_queue [2];
+    logic [1:0] tap_behind [2];
     logic [1:0] tap_count;
     logic       tap_pop;
 
@@ -221,6 +227,7 @@ module ceq_frame_ctrl #(
     // Block dispatch
 
     buffer_state_t buffer_state [2];
+    logic [1:0]    buffer_age [2];
     logic          newest_buffer;
     logic          in_block;
     logic          skipping;
@@ -250,14 +257,29 @@ module ceq_frame_ctrl #(
     logic          take_body;
     logic          pair_mean;
     logic          drop_partner;
-    logic          free_older;
     logic          waiting [2];
+    logic [1:0]    recent_blocks;
+    logic          answerable;
+    logic          match [2];
+    logic          stale [2];
+    logic          body_first;
     logic          pairing_lost;
     logic          kind_error;
 
     assign waiting[0] = buffer_state[0] == BUFFER_WAITING;
     assign waiting[1] = buffer_state[1] == BUFFER_WAITING;
     assign first_word = !in_block;
+
+    // A response answers only a tap block done before its first word arrived. Its body is the waiting
+    // one with as many bodies after it as entered the engine behind the tap block's own body, and
+    // waiting bodies older than that can no longer be answered.
+    assign recent_blocks = done_count - word_stamp;
+    assign answerable = tap_count > recent_blocks;
+
+    for (genvar b = 0; b < 2; b++) begin : g_match
+        assign match[b] = waiting[b] && buffer_age[b] == tap_behind[0] && tap_behind[0] != 2'd3;
+        assign stale[b] = waiting[b] && buffer_age[b] >= tap_behind[0] && !match[b];
+    end
 
     // A mean response waits at its first word until the weight RAMs are released by the passes
     assign stall = first_word && word_kind == 2'd1 && passes_running;
@@ -271,7 +293,6 @@ module ceq_frame_ctrl #(
     always_comb begin
         next_action = ACTION_DROP;
         next_buffer = 1'b0;
-        free_older = 1'b0;
         case (word_kind)
             2'd0: begin
                 if (buffer_state[0] == BUFFER_FREE) begin
@@ -289,10 +310,9 @@ module ceq_frame_ctrl #(
                 end
             end
             2'd1: begin
-                if (tap_count != 2'd0 && (waiting[0] || waiting[1])) begin
+                if (answerable && (match[0] || match[1])) begin
                     next_action = ACTION_MEAN;
-                    next_buffer = (waiting[0] && waiting[1]) ? newest_buffer : waiting[1];
-                    free_older = waiting[0] && waiting[1];
+                    next_buffer = match[1];
                 end
             end
             2'd2: begin
@@ -312,7 +332,8 @@ module ceq_frame_ctrl #(
     assign current_mean = first_word ? (word_kind == 2'd1) : block_mean;
     assign take_body = queue_pop && first_word && next_action == ACTION_BODY;
     assign pair_mean = queue_pop && first_word && next_action == ACTION_MEAN;
-    assign tap_pop = queue_pop && first_word && word_kind == 2'd1 && tap_count != 2'd0;
+    assign tap_pop = queue_pop && first_word && word_kind == 2'd1 && answerable;
+    assign body_first = queue_pop && first_word && word_kind == 2'd0;
     assign drop_partner = queue_pop && first_word && expect_half && partner_paired && word_kind != 2'd2;
     assign pairing_lost = block_end && !block_good && (current_action == ACTION_MEAN || current_action == ACTION_HALF);
     assign kind_error = word_kind == 2'd3 || (word_kind == 2'd2 && !expect_half) || (expect_half && word_kind != 2'd2);
@@ -328,6 +349,8 @@ module ceq_frame_ctrl #(
             partner_paired <= 1'b0;
             buffer_state[0] <= BUFFER_FREE;
             buffer_state[1] <= BUFFER_FREE;
+            buffer_age[0] <= 2'd0;
+            buffer_age[1] <= 2'd0;
             dft_short <= 1'b0;
             dft_long <= 1'b0;
             dft_kind <= 1'b0;
@@ -388,14 +411,29 @@ module ceq_frame_ctrl #(
                 end
             end
 
+            // Bodies counted from the newest, every body block included
+            if (body_first) begin
+                for (int b = 0; b < 2; b++) begin
+                    if (take_body && next_buffer == 1'(b))
+                        buffer_age[b] <= 2'd0;
+                    else if (buffer_age[b] != 2'd3)
+                        buffer_age[b] <= buffer_age[b] + 2'd1;
+                end
+            end
+
+            if (tap_pop) begin
+                for (int b = 0; b < 2; b++) begin
+                    if (stale[b]) begin
+                        buffer_state[b] <= BUFFER_FREE;
+                        body_dropped <= 1'b1;
+                    end
+                end
+            end
+
             if (pair_mean) begin
                 buffer_state[next_buffer] <= BUFFER_PAIRED;
                 paired_buffer <= next_buffer;
                 paired_copy <= tap_queue[0];
-                if (free_older) begin
-                    buffer_state[~next_buffer] <= BUFFER_FREE;
-                    body_dropped <= 1'b1;
-                end
             end
 
             // End of a block
@@ -473,19 +511,27 @@ module ceq_frame_ctrl #(
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             tap_count <= '0;
+            done_count <= '0;
         end else begin
+            if (tap_block_done) begin
+                done_count <= done_count + 2'd1;
+            end
             case ({tap_block_done, tap_pop})
                 2'b10: begin
                     tap_queue[tap_count[0]] <= interp_copy;
+                    tap_behind[tap_count[0]] <= tap_block_behind;
                     tap_count <= tap_count + 2'd1;
                 end
                 2'b01: begin
                     tap_queue[0] <= tap_queue[1];
+                    tap_behind[0] <= tap_behind[1];
                     tap_count <= tap_count - 2'd1;
                 end
                 2'b11: begin
                     tap_queue[0] <= (tap_count == 2'd1) ? interp_copy : tap_queue[1];
+                    tap_behind[0] <= (tap_count == 2'd1) ? tap_block_behind : tap_behind[1];
                     tap_queue[1] <= interp_copy;
+                    tap_behind[1] <= tap_block_behind;
                 end
                 default: begin
                 end

@@ -1,6 +1,6 @@
 // Header correlator. Samples 82 to 336 of each head, counted from sync_sof, are stored in the header
 // sample RAM. When the window is complete and a response RAM is free, 43 rounds of 255 reads correlate it
-// with the m-sequence in 6 complex accumulators, and each round shifts its 6 taps out into the response RAM.
+// with the PN255 in 6 complex accumulators, and each round shifts its 6 taps out into the response RAM.
 // The shift brings zeros in behind the taps, so the accumulators start every round cleared. Window samples
 // are not stored while a correlation runs, so a head whose window overlaps one is dropped.
 
@@ -26,6 +26,7 @@ module ceq_hdr_corr (
     output logic        head_start,
     output logic        head_done,
     output logic        head_break,
+    output logic        body_boundary,
     output logic        sof_early,
     output logic        sof_missing,
     output logic        head_dropped
@@ -40,7 +41,7 @@ module ceq_hdr_corr (
 
     // Sequence bits s[0], s[254] to s[248]. Round r reads from address 6r, so accumulator j (tap 6r+j)
     // takes chip bit j, and bits 6 and 7 only feed the recurrence.
-    localparam logic [7:0] CHIPS_START = 8'b0001_1010;
+    localparam logic [7:0] CHIPS_START = 8'b0011_1010;
 
     // Sample counting
     logic [8:0] sample_count;
@@ -53,6 +54,9 @@ module ceq_hdr_corr (
     logic       busy;
     logic       start_now;
     logic       cut_early;
+    logic       ignored;
+    logic       lost_head;
+    logic [8:0] ignored_count;
 
     assign head_open = sample_count != HEAD_LENGTH;
     assign sample_taken = sample_valid & (sample_sof | head_open);
@@ -61,6 +65,8 @@ module ceq_hdr_corr (
     assign window_end = sample_taken & (sample_index == WINDOW_LAST);
     assign start_now = window_end & window_intact & ~busy & ram_free;
     assign cut_early = sample_valid & sample_sof & head_open;
+    assign ignored = sample_valid & ~sample_sof & ~head_open;
+    assign lost_head = ignored & (ignored_count == 9'd0);
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -75,20 +81,32 @@ module ceq_hdr_corr (
         end
     end
 
+    // Ignored samples are counted in heads of 420, so that each lost head marks one body boundary
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            ignored_count <= 9'd0;
+        else if (sample_valid & sample_sof)
+            ignored_count <= 9'd0;
+        else if (ignored)
+            ignored_count <= (ignored_count == HEAD_LENGTH - 9'd1) ? 9'd0 : ignored_count + 9'd1;
+    end
+
     // Head events and error pulses
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             head_start <= 1'b0;
             head_break <= 1'b0;
+            body_boundary <= 1'b0;
             head_dropped <= 1'b0;
             sof_early <= 1'b0;
             sof_missing <= 1'b0;
         end else begin
             head_start <= start_now;
             head_dropped <= window_end & ~start_now;
-            head_break <= (window_end & ~start_now) | (cut_early & (sample_count <= WINDOW_LAST));
+            head_break <= (window_end & ~start_now) | (cut_early & (sample_count <= WINDOW_LAST)) | ignored;
+            body_boundary <= (sample_valid & sample_sof) | lost_head;
             sof_early <= cut_early;
-            sof_missing <= sample_valid & ~sample_sof & ~head_open;
+            sof_missing <= ignored;
         end
     end
 
@@ -199,7 +217,7 @@ module ceq_hdr_corr (
 
     assign value_i = accumulate_valid ? window_value[19:10] : 10'sd0;
     assign value_q = accumulate_valid ? window_value[9:0] : 10'sd0;
-    assign chips_next = {chips[6:0], chips[3] ^ chips[4] ^ chips[5] ^ chips[7]};
+    assign chips_next = {chips[6:0], chips[0] ^ chips[4] ^ chips[5] ^ chips[7]};
 
     // The sequence has period 255, so after a round's 255 steps the chips are back at CHIPS_START
     always_ff @(posedge gated_clk) begin

@@ -1,5 +1,5 @@
 // Interpolator. The response RAMs are tracked as a queue of heads in correlation order, each marked as
-// following its predecessor or not. When the two oldest heads are consecutive and held, a settings copy is
+// following its predecessor or not, with the body boundaries seen since it started. When the two oldest heads are consecutive and held, a settings copy is
 // requested, and after the grant both are read together to send 255 mean and 255 half-difference words.
 // One squarer serves the four powers of a tap pair, so a word leaves every four cycles.
 
@@ -16,6 +16,7 @@ module ceq_interp (
     input  logic        head_start,
     input  logic        head_done,
     input  logic        head_break,
+    input  logic        body_boundary,
 
     output logic        ram_free,
     output logic [1:0]  ram_select,
@@ -29,13 +30,16 @@ module ceq_interp (
     output logic [31:0] tap_data,
     output logic        tap_kind,
     output logic        tap_last,
-    output logic        tap_block_done
+    output logic        tap_block_done,
+    output logic [1:0]  tap_block_behind
 );
 
     // Head queue, slot 0 oldest
     logic [1:0] head_count;
     logic [1:0] slot_ram [3];
     logic [2:0] slot_linked;
+    logic [1:0] slot_behind [3];
+    logic [1:0] behind_now [3];
     logic       newest_writing;
     logic       chain_open;
     logic       active;
@@ -67,10 +71,17 @@ module ceq_interp (
     assign pop = block_end | stale_oldest;
     assign count_after_pop = head_count - 2'(pop);
 
+    // Bodies that entered the DFT engine after each head's own body, saturating at 3
+    always_comb begin
+        for (int s = 0; s < 3; s++)
+            behind_now[s] = (body_boundary & (slot_behind[s] != 2'd3)) ? slot_behind[s] + 2'd1 : slot_behind[s];
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             head_count <= 2'd0;
             slot_linked <= 3'b000;
+            slot_behind <= '{2'd0, 2'd0, 2'd0};
             newest_writing <= 1'b0;
             chain_open <= 1'b0;
         end else begin
@@ -79,9 +90,15 @@ module ceq_interp (
                 slot_ram[1] <= slot_ram[2];
                 slot_linked[1:0] <= slot_linked[2:1];
                 slot_linked[2] <= 1'b0;
+                slot_behind[0] <= behind_now[1];
+                slot_behind[1] <= behind_now[2];
+                slot_behind[2] <= 2'd0;
+            end else begin
+                slot_behind <= behind_now;
             end
             if (head_start) begin
                 slot_ram[count_after_pop] <= ram_select;
+                slot_behind[count_after_pop] <= 2'd0;
                 slot_linked[count_after_pop] <= chain_open & (count_after_pop != 2'd0);
                 newest_writing <= 1'b1;
             end else if (head_done) begin
@@ -314,12 +331,15 @@ module ceq_interp (
         if (!reset_n) begin
             tap_valid <= 1'b0;
             tap_block_done <= 1'b0;
+            tap_block_behind <= 2'd0;
         end else begin
             if (word_out)
                 tap_valid <= 1'b1;
             else if (tap_ready)
                 tap_valid <= 1'b0;
             tap_block_done <= block_end;
+            if (block_end)
+                tap_block_behind <= behind_now[1];
         end
     end
 

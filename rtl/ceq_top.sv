@@ -159,6 +159,7 @@ module ceq_top #(
     logic        head_start;
     logic        head_done;
     logic        head_break;
+    logic        body_boundary;
     logic        sof_early;
     logic        sof_missing;
     logic        head_dropped;
@@ -173,53 +174,57 @@ module ceq_top #(
     logic        interp_tap_kind;
     logic        interp_tap_last;
     logic        tap_block_done;
+    logic [1:0]  tap_block_behind;
 
     ceq_hdr_corr u_hdr_corr (
-        .clk          (clk),
-        .reset_n      (reset_n),
-        .test_mode    (test_mode),
-        .scan_en      (scan_en),
-        .sample_valid (sample_valid),
-        .sample_sof   (sample_sof),
-        .sample_i     (sample_i),
-        .sample_q     (sample_q),
-        .ram_free     (ram_free),
-        .ram_select   (ram_select),
-        .tap_write    (corr_tap_write),
-        .tap_ram      (corr_tap_ram),
-        .tap_address  (corr_tap_address),
-        .tap_value    (corr_tap_value),
-        .head_start   (head_start),
-        .head_done    (head_done),
-        .head_break   (head_break),
-        .sof_early    (sof_early),
-        .sof_missing  (sof_missing),
-        .head_dropped (head_dropped)
+        .clk           (clk),
+        .reset_n       (reset_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .sample_valid  (sample_valid),
+        .sample_sof    (sample_sof),
+        .sample_i      (sample_i),
+        .sample_q      (sample_q),
+        .ram_free      (ram_free),
+        .ram_select    (ram_select),
+        .tap_write     (corr_tap_write),
+        .tap_ram       (corr_tap_ram),
+        .tap_address   (corr_tap_address),
+        .tap_value     (corr_tap_value),
+        .head_start    (head_start),
+        .head_done     (head_done),
+        .head_break    (head_break),
+        .body_boundary (body_boundary),
+        .sof_early     (sof_early),
+        .sof_missing   (sof_missing),
+        .head_dropped  (head_dropped)
     );
 
     ceq_interp u_interp (
-        .clk            (clk),
-        .reset_n        (reset_n),
-        .test_mode      (test_mode),
-        .scan_en        (scan_en),
-        .tap_write      (corr_tap_write),
-        .tap_ram        (corr_tap_ram),
-        .tap_address    (corr_tap_address),
-        .tap_value      (corr_tap_value),
-        .head_start     (head_start),
-        .head_done      (head_done),
-        .head_break     (head_break),
-        .ram_free       (ram_free),
-        .ram_select     (ram_select),
-        .interp_request (interp_request),
-        .interp_grant   (interp_grant),
-        .threshold      (threshold),
-        .tap_valid      (interp_tap_valid),
-        .tap_ready      (interp_tap_ready),
-        .tap_data       (interp_tap_data),
-        .tap_kind       (interp_tap_kind),
-        .tap_last       (interp_tap_last),
-        .tap_block_done (tap_block_done)
+        .clk              (clk),
+        .reset_n          (reset_n),
+        .test_mode        (test_mode),
+        .scan_en          (scan_en),
+        .tap_write        (corr_tap_write),
+        .tap_ram          (corr_tap_ram),
+        .tap_address      (corr_tap_address),
+        .tap_value        (corr_tap_value),
+        .head_start       (head_start),
+        .head_done        (head_done),
+        .head_break       (head_break),
+        .body_boundary    (body_boundary),
+        .ram_free         (ram_free),
+        .ram_select       (ram_select),
+        .interp_request   (interp_request),
+        .interp_grant     (interp_grant),
+        .threshold        (threshold),
+        .tap_valid        (interp_tap_valid),
+        .tap_ready        (interp_tap_ready),
+        .tap_data         (interp_tap_data),
+        .tap_kind         (interp_tap_kind),
+        .tap_last         (interp_tap_last),
+        .tap_block_done   (tap_block_done),
+        .tap_block_behind (tap_block_behind)
     );
 
     // Tap output
@@ -322,6 +327,7 @@ module ceq_top #(
         .interp_grant         (interp_grant),
         .threshold            (threshold),
         .tap_block_done       (tap_block_done),
+        .tap_block_behind     (tap_block_behind),
         .active_modulation    (active_modulation),
         .active_threshold     (active_threshold),
         .active_noise_var     (active_noise_var),
