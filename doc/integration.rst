@@ -11,7 +11,8 @@ Clocks
 
 ``clk`` is 90 MHz and ``aclk`` 45 MHz. The block times every path between them as synchronous, so
 ``aclk`` must be derived from the same source with its rising edges on every second rising edge of
-``clk``, at the block's pins within the clock uncertainty (0.3 ns setup). The block's own ``aclk``
+``clk``. The rising edges of ``clk`` and ``aclk`` must reach the block's pins within 0.05 ns of each
+other (the hold uncertainty), and within 0.3 ns for setup. The block's own ``aclk``
 tree is balanced to ``clk``'s insertion delay within 0.1 ns, so the chip delivers both with equal
 latency to the pins. No clock is asynchronous to another, and no synchronizer is placed on any data path
 between them.
@@ -42,8 +43,8 @@ from the gain between the DFT engine's body and response outputs (see Scaling in
 DFT engine
 ----------
 
-The engine must return blocks in the order it received the work, and every block must be exactly 3,780
-words. With an engine turnaround T (cycles from the end of a body, or from the last tap of a block, to
+The engine must return blocks in the order it received the work, one body block for each head start
+and one pair of responses for each tap block, and every block must be exactly 3,780 words. With an engine turnaround T (cycles from the end of a body, or from the last tap of a block, to
 the first returned word), the block's schedule for body n, counted from the ``sync_sof`` of head n+1, is:
 
 =====================================  ==========================
@@ -62,13 +63,17 @@ The correlator takes 11,230 cycles and the interpolator sends one tap every four
 (``N_LANES`` = 1, as built) the band build and four passes take 37,904 cycles from the first mean-response
 word to the last symbol, as measured by the testbench's workload run.
 
-The receive buffers hold body n from T to 55,190 + T, and body n+2 arrives at 100,000 + T, so the two
-buffers never stall the body stream. The weight RAMs serve body n until 55,190 + T, and the responses of
+The receive buffers hold body n from T until its fourth pass has queued its last symbol, about ten
+symbols before the last symbol at 55,190 + T, and body n+2 arrives at 100,000 + T, so the two buffers
+never stall the body stream. The weight RAMs are free again at the same point, and the responses of
 body n+1 start at 67,280 + T, so they never stall the responses either. The binding limit is the pair of
 settings copies: body n holds its copy until its last symbol, and the interpolator needs a free copy for
 body n+2 at about 115,230. The longest turnaround without a stall is therefore about 60,000 cycles
 (1.2 frames). Beyond it the interpolator waits, and once all three response RAMs are held a head is
-dropped (``HEAD_DROPPED``).
+dropped (``HEAD_DROPPED``). A correlated head that no body can use, because both its neighbours were
+dropped, keeps its response RAM until it is the oldest head held and no tap block is being sent.
+Bodies that reach the engine while a tap block waits come back between body n and its responses, and
+each response still pairs with its own body (see :doc:`interface`).
 
 Responses that the engine returns for taps sent before a core reset are discarded, which assumes that the
 engine's turnaround is shorter than the two frames the block needs to send its first tap block after a

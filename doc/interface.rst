@@ -64,45 +64,65 @@ sample with ``sync_sof`` is sample 0 of a head.
 
 - A sample before the first ``sync_sof`` after reset, or a 421st sample without ``sync_sof``, is
   ignored and sets ``SOF_MISSING``.
-- ``sync_sof`` before sample 419 of the previous head ends that head and sets ``SOF_EARLY``. If the
-  head's window (samples 82 to 336) was complete it is still correlated, otherwise it is dropped.
+- ``sync_sof`` after fewer than 420 samples of the previous head ends that head and sets ``SOF_EARLY``.
+  If the head's window (samples 82 to 336) was complete it is still correlated, otherwise it is
+  dropped.
 - A head whose window starts while the correlator still reads the previous window, or completes while
   no response RAM is free, is dropped and sets ``HEAD_DROPPED``. There is one header sample RAM, so a
   window cannot be stored while the previous one is being correlated.
 - A dropped head breaks the sequence. The next head is correlated, but the body between it and the
-  head before the gap is not interpolated.
+  head before the gap is not interpolated. A sample ignored for ``SOF_MISSING`` after a head also
+  breaks the sequence.
+- Each head start ends a body in the DFT engine: every ``sync_sof``, and for a head lost with its
+  ``sync_sof``, the first sample ignored after a head and every 420th ignored sample after it.
 
 Taps to the DFT engine. For each body, 255 mean taps (``tap_kind`` 0) and then 255 half-difference taps
 (``tap_kind`` 1), tau = 0 first, ``tap_last`` on tau = 254. ``tap_ready`` may be low for any time.
 A tap block is sent only while one of the two settings copies is free (see :doc:`plan`).
 
-Data from the DFT engine. The engine returns blocks of exactly 3,780 words in the order it received
-the work: body n, then the mean response of body n (kind 1), then its half-difference response (kind
-2). ``dft_kind`` is read on the first word of a block and must hold for the block.
+Data from the DFT engine. The engine returns one body block (kind 0) for every body that ends at a head
+start, and one mean response (kind 1) followed by one half-difference response (kind 2) for every tap
+block, each of exactly 3,780 words and all in the order it received the work. Body n therefore comes
+before the responses of its own tap block, and with a turnaround beyond the limit in :doc:`integration`
+bodies n+1 and later can come between them. ``dft_kind`` is read on the first word of a block and must
+hold for the block.
 
 - A body goes into a free receive buffer of both lanes. If none is free but one holds a body still
   waiting for its response, that older body is overwritten and ``BODY_DROPPED`` is set.
-- A mean response pairs with the latest complete body that waits for a response. Any older waiting
-  body is freed and sets ``BODY_DROPPED``. A response with no waiting body, or with no tap block
-  outstanding since reset, is discarded with its half-difference block and sets
-  ``RESPONSE_DROPPED``.
+- A response answers only a tap block whose last tap was sent before the response's first word. A
+  mean response answers the oldest such tap block that no response has answered yet.
+- The response pairs with its tap block's own body. If j heads started after the start of the tap
+  block's second head and before its last tap was sent (j is 0 unless the interpolator waited for a
+  settings copy), that body is the one returned j body blocks before the newest body block at the
+  response's first word, counting every body block, malformed ones too. If that body is not complete
+  and waiting, the response is discarded with its half-difference block and sets
+  ``RESPONSE_DROPPED``. Waiting bodies returned before that body are freed and set ``BODY_DROPPED``.
+  The count saturates at 3, so with j of 3 or more the response is discarded and every waiting body
+  returned three or more body blocks before the newest is freed.
+- A response with no tap block to answer is discarded with its half-difference block and sets
+  ``RESPONSE_DROPPED``. After a reset no tap block is outstanding.
 - While the weight RAMs still serve the previous body's passes, the response is held at its start
-  and ``dft_ready`` stays low until the passes end. Up to four words of the response are taken
-  before ``dft_ready`` falls, because the input is registered and queued. No word is lost. A body
-  never waits, because only one body at a time can be paired with a response.
+  and ``dft_ready`` stays low until the passes end. Every mean response is held so, one that will be
+  discarded too. Up to four words of the response are taken before ``dft_ready`` falls, because the
+  input is registered and queued. No word is lost. The passes end, and the weight RAMs and that body's
+  receive buffer are free again, when the fourth pass has queued its last symbol, up to ten symbols
+  before ``sym_last`` is accepted. A body never waits, because only one body at a time can be paired
+  with a response.
 - ``dft_last`` before the 3,780th word (``DFT_SHORT``), or a 3,780th word without it (``DFT_LONG``),
   makes the block malformed. It is discarded, and after ``DFT_LONG`` the words up to ``dft_last`` are
   taken and ignored.
 - Kind 3, a half-difference response without a mean response just before it, or a mean response not
   followed by a half-difference response, sets ``DFT_KIND``. The block, and a mean response left
-  without its partner, are discarded.
+  without its partner, are discarded. The block that follows a mean response left without its
+  partner is handled as if nothing came before it.
 - The half-difference response that follows a discarded mean response is discarded with it, without
-  ``DFT_KIND``.
+  ``DFT_KIND``. The half-difference block discarded with its mean sets no flag of its own.
 - A response that is discarded for any reason after it was paired frees its body and its settings
   copy, and a discarded response that was not paired frees the settings copy of its tap block.
 
 Symbols to the demapper. Carrier 0 to 3,779 of each equalized body, ``sym_last`` on carrier 3,779, at
-one symbol per two cycles while ``sym_ready`` is high. ``sym_ready`` may be low for any time, and the
+one symbol per two cycles while ``sym_ready`` is high, with a pause of nine cycles between carriers
+1,889 and 1,890 when two lanes are built. ``sym_ready`` may be low for any time, and the
 fourth pass then waits.
 
 Register map
@@ -134,9 +154,9 @@ STATUS bits, each set by the core and cleared by writing 1:
 ===  ================  ===========================================================================
 bit  name              set when
 ===  ================  ===========================================================================
-0    SOF_EARLY         ``sync_sof`` came before sample 419 of the previous head
+0    SOF_EARLY         ``sync_sof`` came after fewer than 420 samples of the previous head
 1    SOF_MISSING       a sample came where ``sync_sof`` was expected
-2    HEAD_DROPPED      a head could not be correlated
+2    HEAD_DROPPED      a head whose window was complete could not be correlated
 3    DFT_SHORT         a DFT block ended before 3,780 words
 4    DFT_LONG          a DFT block reached 3,780 words without ``dft_last``
 5    DFT_KIND          an unexpected ``dft_kind``
@@ -150,8 +170,8 @@ performed. A flag that the core sets on that edge or later stays set, so no even
 AXI4-Lite transfers
 -------------------
 
-The slave holds at most one write and one read. ``awready`` and ``wready`` are high while the slave has
-no address or data of a write that is not yet responded to. A write is performed at the first ``aclk``
+The slave holds at most one write and one read. ``awready`` is high while the slave holds no write
+address, and ``wready`` while it holds no write data, whose response has not been taken. A write is performed at the first ``aclk``
 edge after both its AW and W handshakes, and ``bvalid`` rises at that edge. ``arready`` is high while no
 read is pending. Read data is taken at the first ``aclk`` edge after the AR handshake, and ``rvalid``
 rises at that edge.
@@ -184,10 +204,11 @@ event                     outcome
                           BODY_COUNT read 0 and both settings copies are free. Register values,
                           staging and active, are kept, and the AXI slave keeps working.
 ``aresetn`` low           From the third ``aclk`` edge after it falls, ``awready``, ``wready``,
-                          ``arready``, ``bvalid`` and ``rvalid`` are low and every register returns
-                          to its reset value, the active set too. The core finishes the body in
-                          progress with its settings copy. A body whose interpolation starts later
-                          takes the reset values.
+                          ``arready``, ``bvalid`` and ``rvalid`` are low and every register of the
+                          register file returns to its reset value, the active set too. STATUS
+                          and BODY_COUNT belong to the core and keep their values. The core
+                          finishes the body in progress with its settings copy. A body whose
+                          interpolation starts later takes the reset values.
 end of a reset            Counting E1 as the first rising edge of the domain's clock at which its
                           reset input is high, ``sync_ready``, ``dft_ready``, ``awready``,
                           ``wready`` and ``arready`` rise at E3, so the first transfer on each of
@@ -199,8 +220,9 @@ aresetn at the copy       A settings copy taken on the edge where the active set
 
 After ``rst_n``, responses from the DFT engine to taps sent before the reset are discarded, since no tap
 block is outstanding. A block cut by the reset ends in a short tail, which is discarded as
-``DFT_SHORT``. Because the next response pairs only with the latest complete body, a body that
-arrived before the reset is never equalized with a later frame's channel response.
+``DFT_SHORT``. The receive buffers are cleared by the reset and a response pairs only with its own
+tap block's body, so a body that arrived before the reset is never equalized with a later frame's
+channel response.
 
 Test
 ----

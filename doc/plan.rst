@@ -21,12 +21,13 @@ receives the body samples directly.
 
 For body n, which lies between head n and head n+1:
 
-1. The header correlator stores the 255-sample window of each head and correlates it with the 255-chip
-   m-sequence, giving 255 unthresholded taps per head.
+1. The header correlator stores the 255-sample window of each head and correlates it with the PN255,
+   giving 255 unthresholded taps per head.
 2. When head n+1 is correlated, the interpolator reads the taps of heads n and n+1, zeroes the weak
    taps of each, and sends the mean and the half difference to the DFT engine (510 taps).
-3. The DFT engine returns body n, then the mean response and the half-difference response of body n.
-   Bodies go into a receive buffer of each lane. Responses go to the band builder.
+3. The DFT engine returns body n and, after it, the mean response and the half-difference response of
+   body n's tap block. Bodies go into a receive buffer of each lane. Each response pairs with its own
+   tap block's body and goes to the band builder.
 4. The band builder computes the MMSE weight, the channel state and the slope term of every carrier and
    writes them into the weight RAM of the owning lane.
 5. Each cancellation lane runs four decision-directed passes over its carriers. The fourth pass
@@ -49,9 +50,20 @@ Header correlator
 Head samples are counted from 0 at ``sync_sof``. Samples 82 to 336 form the window ``x[i]``,
 i = 0 to 254, and are written to the header sample RAM at address i as ``{12'b0, I[9:0], Q[9:0]}``.
 
-The chips are ``c[i] = 1 - 2*s[i]`` for i = 0 to 254, where ``s`` is the m-sequence with
-``s[i+8] = s[i+4] xor s[i+3] xor s[i+2] xor s[i]`` (polynomial x^8+x^4+x^3+x^2+1) and
-``s[0..7] = 0,0,0,0,0,0,0,1``. A path at delay tau (samples) gives its peak at tap tau.
+The chips are ``c[i] = 1 - 2*s[i]`` for i = 0 to 254, where ``s`` is the PN255 of the PN420 frame header
+in GB 20600-2006, Framing structure, channel coding and modulation for digital television terrestrial
+broadcasting system, the frame header clause (PN420). It is the m-sequence of the eight-stage shift
+register with generator polynomial ``G(x) = 1 + x + x^5 + x^6 + x^8``, where x is one chip of delay::
+
+    s[n] = s[n-1] xor s[n-5] xor s[n-6] xor s[n-8]
+
+The header repeats the last 82 chips of the PN255 before it and the first 83 after it, so samples 82 to
+336 hold one whole period. The block supports headers of constant phase whose samples 82 to 336 carry
+``s[0]`` to ``s[254]`` with ``s[0..7] = 0,0,0,0,0,0,0,1``, and a path at delay tau (samples) then gives
+its peak at tap tau. A header of another constant phase, whose sample 82+i carries ``s[(i+p) mod 255]``,
+moves every peak to tap ``(tau - p) mod 255``. Headers whose PN phase changes from frame to frame are not
+supported, because each head's peaks would then sit at other taps and the mean and half difference of
+two heads would mean nothing.
 
 Each tap is, for the I and Q components separately::
 
@@ -65,8 +77,9 @@ The correlator runs 43 rounds of 255 reads with six accumulators, round r giving
 does not exist), and writes tap tau to a response RAM at address tau as ``{I[15:0], Q[15:0]}``. After each
 round the six taps are shifted out over six cycles, which also clears the accumulators for the next round,
 and a head begins with one such clearing shift, so one head takes 11,230 cycles. The three response RAMs
-rotate, so that the correlator writes one while the
-interpolator reads the other two.
+rotate, so that the correlator writes one while the interpolator reads the other two. Head n's response
+RAM is free again once the interpolator has passed the last tap of body n's block to the output, up to
+two words before ``tap_last`` is accepted.
 
 Interpolator
 ------------
@@ -214,7 +227,9 @@ terms of k-1, k+1 and k+2 use previous-pass decisions and are computed ahead, ou
 Passes 1 to 3 run both lanes together, lane 1 starting each pass eight cycles after lane 0, so that lane
 0's last two decisions of a pass cross the channel through two register stages before lane 1's first
 carriers need them. Pass 4 runs lane 0 and then lane 1 so that symbols leave in carrier order at one
-per two cycles.
+per two cycles while ``sym_ready`` is high. Lane 1's fourth pass starts only once lane 0 has issued its
+last carrier, so carrier 1,890 leaves 11 cycles after carrier 1,889, a pause of nine cycles that the
+two-lane frame time below includes.
 
 With one lane (``N_LANES = 1``), the lane owns all 3,780 carriers. Each logical memory is 4,096 words
 built from two 2048x64 macros, and every pass takes 7,560 cycles. The macro count stays at ten.
