@@ -178,3 +178,39 @@ band_check_bad:
 	if band $$folder $$folder/rtl || ! grep -q "^BAND FAIL: [0-9]* of " $$folder/run.log; then \
 	  echo "band_check_bad: the mutant was not refused as expected, see $$folder/run.log"; exit 1; fi; \
 	echo "band_check_bad: the mutant was refused in $$(( $$(date +%s) - start )) s"
+
+# Directed runs of the header chips, response pairing, a stray response and a head lost with its sof, in
+# the one-lane and two-lane builds. Each entry is LANES:PLUSARGS, with commas for spaces. Two lanes end
+# the passes sooner, so with the four bodies of the vectors a tap block falls behind the next body only
+# above a turnaround of about 104,000 cycles, and that build also runs 110,000.
+
+BENCH_DEFECT_RUNS = 1:+test=pn_header 1:+test=pn_header,+pn_phase=17 1:+test=pairing_turnaround \
+	1:+test=pairing_malformed 1:+test=stray_response 1:+test=stray_response,+taps_after_hold \
+	1:+test=lost_sof 1:+test=lost_sof,+lost_at_frame \
+	2:+test=pn_header 2:+test=pn_header,+pn_phase=17 2:+test=pairing_turnaround,+case=lanes2/workload \
+	2:+test=pairing_turnaround,+turnaround=110000,+case=lanes2/workload \
+	2:+test=pairing_malformed,+case=lanes2/workload 2:+test=stray_response,+case=lanes2/workload \
+	2:+test=stray_response,+taps_after_hold,+case=lanes2/workload 2:+test=lost_sof,+case=lanes2/workload \
+	2:+test=lost_sof,+lost_at_frame,+case=lanes2/workload
+
+.PHONY: bench_defects_build bench_defects
+
+bench_defects_build: bench_lanes2_build
+	$(BENCH_SHELL); build $(BENCH_OUT)/lanes1 $(BENCH_RTL) $(BENCH_TB)
+
+# A run that crashes or runs out of time has no BENCH PASS, and a run on vectors for another lane count
+# fails too
+bench_defects: bench_defects_build
+	$(BENCH_SHELL); cd $(CEQ_ROOT); status=0; \
+	for entry in $(BENCH_DEFECT_RUNS); do \
+	  lanes=$${entry%%:*}; run=$${entry#*:}; \
+	  log=$(BENCH_OUT)/lanes$$lanes/defect$$(echo "$$run" | tr '+=,/' '____').log; \
+	  start=$$(date +%s); \
+	  timeout 120 $(BENCH_OUT)/lanes$$lanes/obj/bench $${run//,/ } > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && passed $$log && { ! grep -q "^case " $$log || grep -q "vectors for $$lanes lanes" $$log; }; \
+	  then echo "bench_defects: $$lanes-lane $$run passed in $$(( $$(date +%s) - start )) s"; \
+	  else grep -m 1 "BENCH FAIL" $$log; \
+	    echo "bench_defects: $$lanes-lane $$run FAILED (exit $$code) in $$(( $$(date +%s) - start )) s, see $$log"; \
+	    status=1; fi; \
+	done; \
+	exit $$status

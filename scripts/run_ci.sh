@@ -9,7 +9,7 @@ rm -f "$logs"/*.log "$logs"/*.result
 
 flow_steps=(ci_flow ci_early scan_sim_placed scan_sim_bad reset_x reset_x_bad clock_power_bad)
 function_steps=(ci_function)
-bench_steps=(model_check model_check_bad path_excerpts_bad bench_lanes2 bench_lanes2_bad bench_internal
+bench_steps=(model_check model_check_bad path_excerpts_bad bench_lanes2 bench_lanes2_bad bench_defects bench_internal
     bench_internal_bad bench_gates_bad band_check band_check_bad band_vectors_bad recip_check recip_check_bad check_floorplan_bad
     outline_bad unit_operators_bad kit_update_bad power_tables_bad)
 
