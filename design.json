@@ -49,15 +49,7 @@
       "+test=malformed_sync",
       "+test=malformed_dft",
       "+test=registers",
-      "+test=longecho",
-      "+test=pn_header",
-      "+test=pn_header +pn_phase=17",
-      "+test=pairing_turnaround",
-      "+test=pairing_malformed",
-      "+test=stray_response",
-      "+test=stray_response +taps_after_hold",
-      "+test=lost_sof",
-      "+test=lost_sof +lost_at_frame"
+      "+test=longecho"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,7 +97,8 @@ the define, so it keeps the top's default. In the boundary case the decisions at
 change between passes in every body, and one and two lanes give different symbols at 6 carriers of
 body 1, as the generator checks. ``make bench_lanes2_bad`` runs the two-lane build on the one-lane
 boundary vectors and must see them refused. ``make bench_defects`` runs pn_header, pairing_turnaround,
-pairing_malformed, stray_response and lost_sof with their variants in both builds. With two lanes the
+pairing_malformed, stray_response and lost_sof with their variants in both builds. Sign-off's bench
+takes at most twelve runs, so these runs stay outside it and its coverage and mutants checks. With two lanes the
 passes end sooner, so with the four bodies of the workload vectors a tap block falls behind the next
 body only above a turnaround of about 104,000 cycles, and the two-lane build also runs
 pairing_turnaround at 110,000. All three targets are CI steps.
@@ -164,8 +165,8 @@ A check fails the run through ``ceq_tb``'s own failure path and names the instan
 eight cycles after each core reset, because clock gates are held open in reset. Sign-off's design check
 refuses a bench that reaches inside the block, ``bind`` included, so the file is not in ``design.json``
 and sign-off's mutants check still counts such mutants as survivors. ``make bench_internal`` builds the
-bench with the file and runs the twelve sign-off runs. ``make bench_internal_bad`` applies each diff
-and expects its check to fail the run:
+bench with the file and runs the twelve sign-off runs and the one-lane runs of ``make bench_defects``.
+``make bench_internal_bad`` applies each diff and expects its check to fail the run:
 
 =======  ==============  =====================================================================
 mutant   run             first failure

@@ -53,7 +53,9 @@ bench_lanes2_bad: bench_lanes2_build
 
 # Checks inside the block, on every sign-off run
 
-BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(CEQ_ROOT)/design.json"))["bench"]["plusargs"]))')
+# Sign-off's twelve runs and the one-lane directed runs below
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(CEQ_ROOT)/design.json"))["bench"]["plusargs"]))') \
+	$(patsubst 1:%,%,$(filter 1:%,$(BENCH_DEFECT_RUNS)))
 
 bench_internal_build:
 	$(BENCH_SHELL); build $(BENCH_OUT)/internal $(BENCH_RTL) $(BENCH_TB) tb/ceq_tb_internal.sv
