@@ -80,6 +80,12 @@ stray_response     workload        a response pair with no tap block outstanding
 lost_sof           workload        420 samples without ``sync_sof`` 12,000 cycles after head 0 break
                                    the sequence, so the next tap block is (1, 2); +lost_at_frame
                                    loses head 1 at its own time
+pairing_held_taps  workload        ``tap_ready`` low from tap block 0 until after head 4, so that
+                                   tap block 1 leaves two head starts behind its body; its
+                                   response still pairs with body 1
+pairing_at_tap_end workload        each response's first word offered from 6 cycles before to 2
+                                   after the next tap block's last tap; it answers its own, older
+                                   tap block every time
 =================  ==============  ============================================================
 
 In backpressure the engine returns body 3 at head 4's start, and a body for the repeated head 4, held
@@ -175,12 +181,16 @@ mutant   run             first failure
                          write (cycle 70,295)
 92       backpressure    ``u_interp``: 1 valid tags in the interpolator pipeline for 0
                          operations in flight (cycle 68,286)
-94       workload        ``u_hdr_corr``: accumulator 5 changed to (865, 0) without a valid
+94       workload        ``u_hdr_corr``: accumulator 5 changed to (927, 0) without a valid
                          sample, expected (0, 0) (cycle 55,000)
 97       workload        ``u_band.u_clock_gate.u_gate``: band builder clock running with no
                          response in the band builder (cycle 7)
 carrier  malformed_dft   ``u_band``: weight word of carrier 0 written to carrier 1
                          (cycle 74,074)
+17       pairing_held    STATUS has BODY_DROPPED, expected none (cycle 226,227): a held head's
+         _taps           count of head starts loses its high bit when it moves up the queue
+100      pairing_at      3 of 4 bodies came out equal to their expected symbols (cycle 294,084):
+         _tap_end        a tap block done in the cycle that a response pops the queue is lost
 =======  ==============  =====================================================================
 
 The backpressure run holds ``tap_ready`` low for 40 cycles once 507 taps of a block are taken, so that

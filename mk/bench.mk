@@ -77,7 +77,9 @@ BENCH_MUTANTS = 13_weight_read_in_write:+test=workload:read.enable.high.during.a
 	97_band_gate_open:+test=workload:band.builder.clock.running \
 	98_read_gate_open:+test=workload:clock.gate.u_lane_0.g_read.1..u_gate_rx_a.passed.an.edge \
 	99_queue_gate_open:+test=workload:clock.gate.u_out.g_queue.3..u_gate.passed.an.edge \
-	band_carrier_wrap:+test=malformed_dft:written.to.carrier
+	band_carrier_wrap:+test=malformed_dft:written.to.carrier \
+	17_behind_high_bit:+test=pairing_held_taps:STATUS.has.BODY_DROPPED,.expected.none \
+	100_done_and_pop:+test=pairing_at_tap_end:of.4.bodies.came.out.equal.to.their.expected.symbols
 
 bench_internal_bad:
 	$(BENCH_SHELL); status=0; \
@@ -184,7 +186,9 @@ band_check_bad:
 # Directed runs of the header chips, response pairing, a stray response and a head lost with its sof, in
 # the one-lane and two-lane builds. Each entry is LANES:PLUSARGS, with commas for spaces. Two lanes end
 # the passes sooner, so with the four bodies of the vectors a tap block falls behind the next body only
-# above a turnaround of about 104,000 cycles, and that build also runs 110,000.
+# above a turnaround of about 104,000 cycles, and that build also runs 110,000. The runs of
+# pairing_at_tap_end offer each response's first word from 6 cycles before to 2 cycles after the last tap
+# of the next tap block, three cycles a run.
 
 BENCH_DEFECT_RUNS = 1:+test=pn_header 1:+test=pn_header,+pn_phase=17 1:+test=pairing_turnaround \
 	1:+test=pairing_malformed 1:+test=stray_response 1:+test=stray_response,+taps_after_hold \
@@ -193,7 +197,12 @@ BENCH_DEFECT_RUNS = 1:+test=pn_header 1:+test=pn_header,+pn_phase=17 1:+test=pai
 	2:+test=pairing_turnaround,+turnaround=110000,+case=lanes2/workload \
 	2:+test=pairing_malformed,+case=lanes2/workload 2:+test=stray_response,+case=lanes2/workload \
 	2:+test=stray_response,+taps_after_hold,+case=lanes2/workload 2:+test=lost_sof,+case=lanes2/workload \
-	2:+test=lost_sof,+lost_at_frame,+case=lanes2/workload
+	2:+test=lost_sof,+lost_at_frame,+case=lanes2/workload \
+	1:+test=pairing_held_taps 1:+test=pairing_at_tap_end,+response_offset=-6 1:+test=pairing_at_tap_end \
+	1:+test=pairing_at_tap_end,+response_offset=0 2:+test=pairing_held_taps,+case=lanes2/workload \
+	2:+test=pairing_at_tap_end,+response_offset=-6,+case=lanes2/workload \
+	2:+test=pairing_at_tap_end,+case=lanes2/workload \
+	2:+test=pairing_at_tap_end,+response_offset=0,+case=lanes2/workload
 
 .PHONY: bench_defects_build bench_defects
 
