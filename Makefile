@@ -43,11 +43,21 @@ design:
 	$(MAKE) final
 	$(MAKE) fix
 
+# Second fix round into AGAIN_VARIANT, on the fixed database timed with sign-off's own extraction of it. The
+# first round times new nets by estimate, and in the first release 1.2 run the routed hold buffers took a lane
+# path from +0.167 ns in that estimate to -0.229 ns in sign-off.
+SIGNOFF_CORES ?= 8
+AGAIN_VARIANT = $(FIX_VARIANT)_fix
+AGAIN_SIGNOFF = $(CEQ_ROOT)/build/signoff_fix_again
+fix_again:
+	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --only parasitics --out $(AGAIN_SIGNOFF)
+	$(MAKE) fix FIX_INPUT_VARIANT=$(FIX_VARIANT) FIX_VARIANT=$(AGAIN_VARIANT) FIX_SPEF=$(AGAIN_SIGNOFF)/parasitics
+
 # Full sign-off from a clean checkout: the block on the updated kit, then its own checks. The run renews
 # runs/signoff.csv.
-SIGNOFF_CORES ?= 8
 signoff: design
-	$(MAKE) --no-print-directory signoff_block
+	$(MAKE) --no-print-directory fix_again
+	$(MAKE) --no-print-directory signoff_block FIX_VARIANT=$(AGAIN_VARIANT)
 
 signoff_block:
 	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --record; status=$$?; \
@@ -66,8 +76,8 @@ signoff_eco: eco
 # After make signoff: the block under the release bars, compared with the figures just recorded, then its
 # hand-off views
 release:
-	$(MAKE) --no-print-directory release_block
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory release_block FIX_VARIANT=$(AGAIN_VARIANT)
+	$(MAKE) --no-print-directory views FIX_VARIANT=$(AGAIN_VARIANT)
 
 release_block:
 	$(SIGNOFF) run signoff/ceq.toml -D variant=$(FIX_VARIANT) -j $(SIGNOFF_CORES) --release

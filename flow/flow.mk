@@ -43,17 +43,20 @@ flow_clean:
 # It repairs the routed database into the variant FIX_VARIANT, where the flow's own report and stream steps then
 # write 6_final.odb, .v, .spef and .gds. FIX_SPEF names a folder of per-corner SPEF files from a sign-off run;
 # without it the flow's SPEF serves every corner.
+# FIX_INPUT_VARIANT is the routed database that the stage starts from.
 FIX_VARIANT = $(FLOW_VARIANT)_fix
 FIX_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq/$(FIX_VARIANT)
+FIX_INPUT_VARIANT = $(FLOW_VARIANT)
+FIX_INPUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq/$(FIX_INPUT_VARIANT)
 FIX_SPEF ?=
 FIX_ORFS = $(MAKE) -C $(FLOW_HOME) $(ORFS_SETTINGS) FLOW_VARIANT=$(FIX_VARIANT)
 
 fix:
 	$(FIX_ORFS) clean_all
 	mkdir -p $(FIX_RESULTS)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.sdc $(FIX_RESULTS)/
-	cp $(FLOW_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
-	CEQ_FIX_INPUT=$(FLOW_RESULTS)/6_final.odb CEQ_FIX_SPEF=$(FIX_SPEF) \
+	cp $(FIX_INPUT_RESULTS)/1_2_yosys.v $(FIX_INPUT_RESULTS)/6_final.sdc $(FIX_RESULTS)/
+	cp $(FIX_INPUT_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
+	CEQ_FIX_INPUT=$(FIX_INPUT_RESULTS)/6_final.odb CEQ_FIX_SPEF=$(FIX_SPEF) \
 		$(FIX_ORFS) RUN_SCRIPT=$(CEQ_ROOT)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_fix run
 	$(FIX_ORFS) do-6_report do-gds
 
