@@ -211,6 +211,7 @@ proc driving_buffer {net} {
 set sram_window {0.5 1.0}
 set sram_lead_target 0.75
 set moved_clock_buffers {}
+set sram_delay_index 0
 set core_mean [mean_clock_arrival clk slow]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![string match sram_clock_buffer_* [$inst getName]]} {
@@ -222,6 +223,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   foreach repeater_pin [[[$inst findITerm X] getNet] getITerms] {
     set repeater [$repeater_pin getInst]
     if {[$repeater_pin isInputSignal] && [string match sram_clock_repeater_* [$repeater getName]]} {
+      set sram_repeater $repeater
       foreach sink [[[$repeater findITerm X] getNet] getITerms] {
         if {[[[$sink getInst] getMaster] isBlock]} {
           set macro_pin [$sink getName]
@@ -235,6 +237,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   set lead [expr {$core_mean - [slow_pin_arrival $macro_pin]}]
   puts [format "SRAM clock %s %.3f ns before the registers" $macro_pin $lead]
+
+  # An SRAM clocked too early gets clock buffers in series beside its pin, about 0.1 ns each at slow. In the
+  # first release 1.2 layout the lane tree behind its gate put four lane SRAMs 1.06 to 1.30 ns ahead.
+  if {$lead > [lindex $sram_window 1]} {
+    set added 0
+    while {$lead > $sram_lead_target + 0.1 && $added < 8} {
+      set repeater_location [$sram_repeater getLocation]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $macro_pin] \
+        -location [list [ord::dbu_to_microns [lindex $repeater_location 0]] [ord::dbu_to_microns [lindex $repeater_location 1]]] \
+        -buffer_name fix_sram_delay_$sram_delay_index -net_name fix_sram_delay_$sram_delay_index
+      [$block findNet fix_sram_delay_$sram_delay_index] setSigType CLOCK
+      incr sram_delay_index
+      incr added
+      set lead [expr {$core_mean - [slow_pin_arrival $macro_pin]}]
+    }
+    puts [format "SRAM clock %s after %d buffers, %.3f ns before the registers" $macro_pin $added $lead]
+    continue
+  }
   if {$lead >= [lindex $sram_window 0]} {
     continue
   }
