@@ -112,27 +112,32 @@ pairing_turnaround at 110,000. All three targets are CI steps.
 Results
 -------
 
-The figures below come from ``signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants``
-on commit 38f93a4 (release 1.1's RTL), into ``build/so_func``. Release 1.0's figures, from commit 9c2395d
-and the later runs in the run table, are given beside them.
+The figures below come from sign-off's run of release 1.2 in run 024, at commit 8c81253 (RTL of
+191fc7a). Release 1.1's figures, from commit 38f93a4, are given beside them.
 
 ==========================  ==========================================
 check                       result
 ==========================  ==========================================
-bench                       12 of 12 runs pass, about 8 s together
-frame_cycles                37,904 (limit 50,000, goal 47,500); 37,910 in 1.0
-coverage                    98.5% of lines, 96.8% of branches; 98.8% and 97.1% in 1.0
-mutants, all modules        29 of 30 caught (26 needed); 29 of 30 in 1.0
-mutants, control logic      18 of 20 caught (14 needed); 17 of 20 in 1.0
-two lanes                   7 bodies, 26,460 symbols, none differing;
-                            frame_cycles 26,609; about 1 minute
-checks inside the block     12 of 12 runs pass, and the five mutants fail
+bench                       12 of 12 runs pass
+frame_cycles                37,904 (limit 50,000, goal 47,500); 37,904 in 1.1
+coverage                    98.4% of lines, 96.5% of branches; 98.5% and 96.8% in 1.1
+mutants, all modules        29 of 30 caught (26 needed); 29 of 30 in 1.1
+mutants, control logic      16 of 20 caught (14 needed); 18 of 20 in 1.1
+directed runs               25 of 25 pass in ``make bench_defects``
+checks inside the block     24 of 24 runs pass, and the nine mutants fail
+two lanes                   workload and boundary pass
 reciprocal                  all 32,768 normalized divisors, each twice
 ==========================  ==========================================
 
-The last three rows come from ``make bench_lanes2``, ``make bench_internal bench_internal_bad`` and
-``make recip_check`` on commit 38f93a4. The coverage lost in the band builder is in its saturation and
-large-shift branches, which no vector reaches.
+The directed-run and internal-check rows come from ``make bench_defects`` and ``make bench_internal
+bench_internal_bad`` on the tree of commit dc10310, the two-lane row from ``make bench_lanes2`` on 0588b90,
+and the reciprocal row from ``make recip_check`` on 38f93a4, since the reciprocal has not changed. The
+coverage lost in the band builder is in its saturation and large-shift branches, which no vector reaches.
+
+In release 1.2's draw, mutants 17, 92, 95, 98 and 100 survive sign-off's twelve runs. The directed runs
+pairing_held_taps and pairing_at_tap_end kill 17 and 100 (table below), but sign-off's count does not
+include them. 95 (``in_block`` held after a skipped block's last word) and 98 (the band builder's
+``band_active`` held high) have no test of their own yet.
 
 Three mutants of release 1.1's draw survive (13, 92, and 96, which keeps the band builder's clock gate
 open like 97), and 94 survived release 1.0's draw. None of them changes a port. Each was applied to a

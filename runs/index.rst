@@ -31,6 +31,8 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 021    1.2, 019 fixed at 2b11ed8    fix         --        --         --       --        --     --          48,996  --
 022    1.2, 019 fixed at d75d197    sign-off    +0.170    --         0        +0.068    0      0           48,996  1.106
 023    1.2 candidate at 4a782ca     sign-off    +0.165    --         0        +0.017    0      0           48,996  1.026
+024    1.2 repairs, 191fc7a         sign-off    -0.229    --         -0.518   --        0      0           49,553  --
+024    second fix round, 8c81253    sign-off    +0.052    --         0        +0.137    0      0           49,553  1.036
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
@@ -68,3 +70,6 @@ Runs 020 and 021 run the fix stage of a later commit on run 019's routed databas
 sign-off.
 Run 022 passed sign-off but for its stale pending rows, and failed the own hold-buffer area check (10.20%).
 Run 023 ended in SIGNOFF PASS with every own check passing (record 015).
+Run 024 is ``make design`` from a fresh clone of 191fc7a (the header, pairing and sequence repairs). Its
+first sign-off failed setup and clock slew, and after a second fix round on sign-off's extraction it ended
+in SIGNOFF PASS with every own check passing but the clock report's SRAM leads (record 016).

@@ -1,20 +1,20 @@
 # Ecossaise-CEQ
 
 Ecossaise-CEQ is the DTMB mobile channel tracker and banded equalizer of a vehicular digital-TV
-demodulator. It correlates each PN420 frame head with the 255-chip m-sequence, interpolates the channel
+demodulator. It correlates each PN420 frame head with the PN255 of GB 20600-2006, interpolates the channel
 between the heads bracketing each frame body, builds a per-carrier MMSE weight and slope term, and runs
 four decision-directed passes of intercarrier-interference cancellation over the 3,780 carriers before
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Release 1.1, routed and signed off at 70bf2ff, cells coloured by unit](runs/release_70bf2ff_layout.png)
+![Release 1.2, routed and signed off in run 024, cells coloured by unit](runs/release_8c81253_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
 macros in the west strip. The lane and band builder logic fills the channel between the rows, and the
-output logic sits at its east end by the demapper pins. The picture is the signed-off database of
-release 1.1 from `make signoff` in a fresh clone of commit 70bf2ff (`runs/012_release_run_70bf2ff.rst`), drawn by `make
-layout_picture` with the standard cells coloured by unit and the power grid left out. Release 1.0's
-signed-off database is drawn in `runs/clean_66437bf_layout.png`.
+output logic sits at its east end by the demapper pins. The picture is the database that signed off in
+run 024 (`runs/016_release_12_defects.rst`), drawn by `make layout_picture` with the standard cells
+coloured by unit and the power grid left out. Release 1.1's signed-off database is drawn in
+`runs/release_70bf2ff_layout.png` and release 1.0's in `runs/clean_66437bf_layout.png`.
 
 ## Targets and results
 
@@ -33,63 +33,58 @@ in placement RC and extraction alike). Release 1.1 is commit 70bf2ff (tag `v1.1`
 views` built. Later commits change only records, `runs/signoff.csv`, this README and the picture. The
 record compares every sign-off figure of 1.1 with a fresh sign-off of 1.0 at 73df722.
 
-| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 019, 5372702) | 1.2 status |
+| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 024, design 191fc7a, signed off at 8c81253) | 1.2 status |
 |---|---|---|---|---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met | +0.166 ns at slow (shift +15.822) | met |
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met | +0.052 ns at slow (shift +17.048) | met |
 | AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met | included above | met |
-| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.020 ns at fast, both modes (+0.057 slow, +0.047 typ) | met | -0.049 ns at fast, -0.013 at typ, +0.006 at slow, both modes (three scan paths) | missed in run 019; fix stage margin raised |
-| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains, 5,870 flops, 3 lockup latches, flushed | met | 8 chains, 5,938 flops, 4 lockup latches, flushed | met |
-| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | sdc 21 of 21, constrained 19 of 19 | met | sdc and constrained pass | met |
+| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.020 ns at fast, both modes (+0.057 slow, +0.047 typ) | met | +0.137 ns at fast, both modes (+0.239 typ, +0.400 slow) | met |
+| scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains, 5,870 flops, 3 lockup latches, flushed | met | 8 chains, 5,972 flops, 4 lockup latches, flushed | met |
+| port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | sdc 21 of 21, constrained 19 of 19 | met | sdc 21 of 21, constrained 19 of 19 | met |
 | outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | met | 7,317,366 um2, 3023.48 x 2420.18 um, the outline of 1.1 | met |
-| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` 0 misses | met | pins, pin order and macro places of 1.1 | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | routing 6 of 6 | met | routing passes | met |
-| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | 0.060% (fed at the TopMetal1 block pins) | met | 0.045% (fed at the TopMetal1 block pins) | met |
-| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met | 0.530 to 0.851 ns at slow | met |
-| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals 0.084 and -0.047 | met | 0.255 ns at slow, 0.016 at fast by the clock report; sign-off's goals 0.202 and 0.038 | missed in run 019; fix stage now balances both corners |
-| clock fanout | the kit's limit of eight loads per clock cell, antenna diodes aside (sign-off's electrical check) | at most 8 | at most 8 | largest 8 logic loads (11 with antenna diodes); electrical 19 of 19 | met | electrical 19 of 19 | met |
-| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met | not run in run 019 (the own checks stopped at the clock report) | open |
-| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 | met | not run in run 019 | open |
+| edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` 0 misses | met | pins, pin order and macro places of 1.1; `check_floorplan` 0 misses | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | routing 6 of 6 | met | routing 6 of 6 | met |
+| static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | 0.060% (fed at the TopMetal1 block pins) | met | 0.051% (fed at the TopMetal1 block pins) | met |
+| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met | 0.624 to 1.297 ns at slow; four lane SRAMs 1.064 to 1.297 | missed; fix stage changed after the run |
+| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals 0.084 and -0.047 | met | 0.063 ns at slow, -0.068 at fast by the clock report; sign-off's goals 0.010 and -0.046 | met |
+| clock fanout | the kit's limit of eight loads per clock cell, antenna diodes aside (sign-off's electrical check) | at most 8 | at most 8 | largest 8 logic loads (11 with antenna diodes); electrical 19 of 19 | met | largest 8; electrical 19 of 19 | met |
+| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met | 3.50% | met |
+| banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 | met | 0 | met |
 | ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only | -- | release 1.0 only |
 | frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 | met | 37,904 | met |
-| cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013), 66,642 placed | aim missed by 4,902 | 48,996 after synthesis, +1,094 for 42 clock gates; 62,867 placed against 66,642, with 1,382 shared tie cells | reported |
-| power | (reported) | 37.12 mW, workload, typical; clock network 17.09 | 37.72 mW | 35.09 mW; clock network 15.37 | reported | 25.87 mW, workload, typical; clock network 11.34, registers 7.48; goal at most 28.0 | met in run 019 (goal added after it) |
+| cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013), 66,642 placed | aim missed by 4,902 | 49,553 after synthesis (+557 for the repairs) | reported |
+| power | (reported) | 37.12 mW, workload, typical; clock network 17.09 | 37.72 mW | 35.09 mW; clock network 15.37 | reported | 26.15 mW, workload, typical; clock tree 11.39, registers 7.53; goal at most 28.0 | met |
 | DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met (extra rules and density not run) | 3 of 3, 11 of 11 | met (extra rules and density not run) |
 
 ## Status
 
-Release 1.2 lowers the power of release 1.1 at the same function, clock, outline, pins and macro places, so
-that it drops into the chip in 1.1's place. Its RTL is frozen at commit 98501a4: 42 clock gates, one load
-signal per register group, and the fourth pass no longer writing its decisions back (doc/plan.rst, "Power
-recovery for release 1.2", with its review in doc/design_review.rst). At placement its worst setup slack
-at slow was -0.10 ns before the tree, within 5% of the period, and the routed runs met setup. It is not
-signed off yet. The last two routed runs (018 and 019, `runs/014_routed_release_12.rst`) signed off at
-25.85 and 25.87 mW on the workload against 35.09 mW for 1.1 (-26%), with every check passing but three:
+Release 1.2 lowers the power of release 1.1 at the same function, clock, outline, pins and macro places,
+so that it drops into the chip in 1.1's place, and it carries four repairs found at the ports after the
+power work. Its RTL is frozen at commit 191fc7a:
 
-- hold: three scan paths between gated branches missed by up to 0.049 ns at fast, where the fix stage's
-  timing with the flow's SPEF had them at +0.031 ns. The fix stage now repairs hold to 0.12 ns.
-- clocks: three clk port registers by the demapper pins stood 0.546 ns after the mean at slow, against 0.5.
-  The fix stage now moves such a register's clock up the tree after its clock-pin buffers are placed.
-- goals: routing moved the `aclk` balance by 0.2 to 0.4 ns from the tree stage's estimate, and the fix stage
-  balanced at slow alone. It now balances the worse of slow and fast.
+- 42 clock gates, one load signal per register group, and the fourth pass no longer writing its decisions
+  back (doc/plan.rst, "Power recovery for release 1.2", with its review in doc/design_review.rst), frozen
+  first at 98501a4.
+- The correlator's chips are the PN255 of GB 20600-2006, and the block supports headers of the constant
+  phase given in doc/plan.rst, "Header correlator".
+- A response pairs with its own tap block's body, counted in head starts, and answers only a tap block
+  sent before its first word. A sample ignored for `SOF_MISSING` after a head breaks the head sequence.
+  doc/interface.rst, "Data from the DFT engine", gives the rule.
 
-On run 019's routed database the fix stage of commit 22dfd32 (run 020, signed off with 3b23165, which adds
-the power goal) cleared the scan paths' hold and the `aclk` goals (0.013 and -0.032 ns; clock report 0.063
-and -0.055 ns), passed the power goal at 25.92 mW, and every own check passed (scan, clock report, hold
-buffers 2.00%, four-state reset, floorplan, banned cells). Sign-off still failed two checks: a DFT input
-behind its gate missed hold by 0.014 ns at fast, and the port step, run before the clock-pin buffers that
-make the three registers late, moved none of them (0.531 ns). Commit d75d197 repaired hold to 0.25 ns and moved port
-registers more than 0.3 ns late. On run 019's database (run 022, `runs/015_release_12_signoff.rst`) that
-cleared hold (+0.068 ns at fast), port skew (0.394 ns) and the `aclk` goals (0.027 and -0.033 ns) at
-26.69 mW, with setup at +0.170 ns, and sign-off's only failures were pending rows with nothing failing
-under them, so the list is empty. The own hold-buffer check then failed at 10.20% of the standard-cell
-area against 10%, so the fix stage now repairs hold to 0.16 ns (commit 4a782ca). In the candidate run (run 023, record 015) `make design` ran in a fresh clone of d75d197 and the fix
-stage and sign-off at 4a782ca, whose changes from d75d197 are that margin, the empty pending list and
-documents. It ended in `SIGNOFF PASS ceq: 28 passed` with every own check passing: 26.00 mW against 35.09
-mW for 1.1 (-25.9%; clock tree 11.29 against 15.36, registers 7.47 against 12.37), setup +0.165 ns at
-slow, hold +0.017 ns, `aclk` 0.024 and -0.032 ns, hold buffers 3.11%, scan 8 chains of 5,938 flops.
-`make release_block` (`--release`) on the same database then ended in `SIGNOFF PASS ceq: 29 passed`.
-Still open: one `make signoff` from a fresh clone of the release commit, `make views` after the release
-run, the 1.2 column of the table above (it shows run 019), and the tag `v1.2`.
+The directed runs of these repairs (`make bench_defects`, 25 runs in the one-lane and two-lane builds)
+fail on e0c495c and pass on 191fc7a, and every earlier run still passes in both builds. Three earlier
+runs (malformed_sync, malformed_dft and backpressure) follow the new rules: the DFT engine model now
+returns one body block for every head start, as the interface requires.
+
+Run 024 (`runs/016_release_12_defects.rst`) laid the block out from 191fc7a. Sign-off of the first fix
+round failed setup by 0.229 ns behind a routed hold buffer and clock slew at two output registers, and a
+second fix round on sign-off's own extraction (`make fix_again`, 8c81253) then ended in `SIGNOFF PASS
+ceq: 28 passed`: setup +0.052 ns at slow, hold +0.137 ns, `aclk` 0.010 and -0.046 ns, 26.15 mW on the
+workload against 35.09 mW for 1.1. Every own check passed but the clock report, in which four lane
+SRAMs lead the registers by 1.06 to 1.30 ns at slow against the window of 0.5 to 1.0 ns. The fix stage
+now adds clock buffers beside an early SRAM's pin (f13f27f). signoff/pending lists the miss.
+
+Still open for release 1.2: a database whose own clock report passes, one `make signoff` from a fresh
+clone of one commit, `make release` (`--release` and the views) and the tag `v1.2`.
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
@@ -132,7 +127,21 @@ Limits of what was run and known weaknesses:
 - The `rtl` check is not a full proof: release 1.0 rested 628 of its 25,453 compare points on random
   cycles (475 in the block's earlier runs), release 1.1 389 of 20,879 (run 016).
 - Three mutants of release 1.1 survive sign-off's mutants check (13, 92, 96), which passes at 96.7%;
-  the verification document describes each.
+  the verification document describes each. In run 024's draw, 17 and 100 (the new pairing logic) and
+  92, 95 and 98 survive (29 of 30 and 16 of 20 caught). Sign-off's bench takes at most twelve runs, so
+  the directed runs that kill 17 and 100 (`make bench_internal_bad`) stay outside its count, and 95 and 98
+  have no new test yet.
+- Sign-off's bench, coverage and mutants checks use the twelve runs of `design.json`. The 25 directed
+  runs of the repairs run in `make bench_defects` and, under the checks inside the block,
+  `make bench_internal`, both CI steps.
+- The supported header phase is the start state s[0..7] = 0,0,0,0,0,0,0,1 at sample 82. The standard's
+  table of header phases was not available here, so that this is the standard's phase for headers of
+  constant phase is not checked. Another constant phase moves every tap by the same offset.
+- With two lanes and the four bodies of the workload vectors, a tap block falls behind the next body
+  only above a turnaround of about 104,000 cycles, so the two-lane pairing run uses 110,000 beside
+  98,028. No longer two-lane case was generated.
+- A lost head is counted as a body boundary at its first ignored sample and every 420th after it, so two
+  lost heads whose samples run together count as their number of 420-sample groups.
 - The kit's extra DRC rules and density were not run in either release.
 - The IR drop is fed at every TopMetal1 block pin, not at the chip's bumps.
 - The fix stage uses sg13g2_dlygate4sd3_1 as its only delay cell on the updated kit; release 1.0's
