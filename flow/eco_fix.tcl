@@ -247,7 +247,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $macro_pin] \
         -location [list [ord::dbu_to_microns [lindex $repeater_location 0]] [ord::dbu_to_microns [lindex $repeater_location 1]]] \
         -buffer_name fix_sram_delay_$sram_delay_index -net_name fix_sram_delay_$sram_delay_index
-      [$block findNet fix_sram_delay_$sram_delay_index] setSigType CLOCK
+      [[sta::sta_to_db_pin [get_pins $macro_pin]] getNet] setSigType CLOCK
       incr sram_delay_index
       incr added
       set lead [expr {$core_mean - [slow_pin_arrival $macro_pin]}]
