@@ -539,6 +539,7 @@ puts "Buffers after drivers of slow nets: $slew_buffer_index"
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set pin_clearance [ord::microns_to_dbu 12.0]
 set diode_index 0
+set diodes_added 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -565,15 +566,19 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       set places [lmap gate $gates {[$gate getInst] getLocation}]
     }
     foreach place [lrange $places $diodes end] {
+      while {[$block findInst fix_antenna_$diode_index] ne "NULL"} {
+        incr diode_index
+      }
       set diode [odb::dbInst_create $block $diode_master fix_antenna_$diode_index]
       $diode setLocation {*}$place
       $diode setPlacementStatus PLACED
       [$diode findITerm A] connect $net
       incr diode_index
+      incr diodes_added
     }
   }
 }
-puts "SRAM antenna diodes added: $diode_index"
+puts "SRAM antenna diodes added: $diodes_added"
 global_connect
 
 timing_figures edited
