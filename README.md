@@ -152,15 +152,15 @@ Limits of what was run and known weaknesses:
   release 1.1 code keeps as separate branches; a comparison with release 1.0's band builder over
   472,997 words, outside the project, found no difference.
 
-The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 22dfd32 with an
-empty HOME: `ci: 26 passed, 0 failed in 721 s`, beside two flow runs of release 1.2. After the kit views,
-they run in three streams side by side, and the longest stream, the flow to placement, sets the time:
+The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit f13f27f with an
+empty HOME: `ci: 27 passed, 0 failed in 1803 s`, beside a fix stage and sign-off of run 024 on the same
+machine. After the kit views, they run in three streams side by side:
 
 | stream | steps and their times in that run |
 |---|---|
-| flow | `ci_flow` (synthesis, floorplan, placement and the floorplan check) 626 s, `ci_early` 21 s, `scan_sim_placed` 27 s, `scan_sim_bad` 29 s, `reset_x` 6 s, `reset_x_bad` 6 s, `clock_power_bad` 6 s |
-| function | `ci_function` (sign-off's lock, design, bench, coverage and mutants checks) 119 s |
-| benches | `bench_internal_bad` 247 s, `bench_internal` 66 s, `bench_lanes2` 52 s, `band_check` 5 s, `band_check_bad` 4 s, `recip_check` 4 s, `recip_check_bad` 3 s, `bench_gates_bad` 1 s (each gate's run stops at its first failure), and the bad inputs of the model, path excerpts, floorplan, outline, operator breakdown, kit update and power tables, each under 2 s |
+| flow | `ci_flow` (synthesis, floorplan, placement and the floorplan check) 1,200 s, `ci_early` 57 s, `scan_sim_placed` 68 s, `scan_sim_bad` 87 s, `reset_x` 24 s, `reset_x_bad` 20 s, `clock_power_bad` 18 s |
+| function | `ci_function` (sign-off's lock, design, bench, coverage and mutants checks) 241 s |
+| benches | `bench_lanes2` 177 s, `bench_defects` 148 s, `bench_internal` 206 s, `bench_internal_bad` 1,215 s (nine mutant builds), `bench_gates_bad` 2 s, `band_check` 11 s, `band_check_bad` 13 s, `recip_check` 10 s, `recip_check_bad` 10 s, and the bad inputs of the model, path excerpts, floorplan, outline, operator breakdown, kit update and power tables, each under 2 s |
 
 ## Layout of the repository
 
@@ -199,6 +199,8 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 with numpy runs the mode
 | `make eco`, `make signoff_eco` | release 1.0 only: the kit-update ECO of its `lanes1_fix` into `lanes1_eco` |
 | `make views`, `make eco_views` | hand-off views under `build/views` |
 | `make bench_lanes2`, `make bench_internal` | the two-lane bench and the checks inside the block |
+| `make bench_defects` | the directed runs of the header, pairing and sequence repairs in both lane builds |
+| `make fix_again` | a second fix round on the fixed database, timed with sign-off's extraction of it |
 | `make bench_gates_bad` | each clock gate held open in turn, which the checks inside the block must refuse |
 | `make band_check`, `make band_vectors` | the band builder alone against the model, on vectors that reach every saturation and shift branch |
 | `make power_duty`, `make power_tables` | clock and load duty of every register group on the workload; with `INSTANCES=` and `NETLIST=` of a sign-off run, power by unit, cell group and register group |
