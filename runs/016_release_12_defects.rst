@@ -99,3 +99,12 @@ Not run on run 024: ``make release_block`` (``--release``) and ``make views``. T
 first sign-off, the second fix round and the passing sign-off ran at three commits (191fc7a, 627cace and
 8c81253, whose changes after 191fc7a are the testbench, documents and the ``fix_again`` target), not as
 one ``make signoff`` from a fresh clone of one commit.
+
+Run 025, third fix round
+------------------------
+
+The fix stage of ea3c890 (buffers beside early SRAM clock pins, with the two mends of 4161c87 and ea3c890)
+was started on run 024's signed-off variant, with that sign-off's parasitics, into ``lanes1_fix_fix_fix``.
+In the stage's own timing the four lane SRAMs took 3 to 5 buffers each and led by 0.764 to 0.819 ns at
+slow, and setup was estimated at +0.112 ns at slow (+0.186 ns before the step). Its routing had not
+ended when this session stopped, so neither sign-off nor the own checks ran on it.

@@ -33,6 +33,7 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 023    1.2 candidate at 4a782ca     sign-off    +0.165    --         0        +0.017    0      0           48,996  1.026
 024    1.2 repairs, 191fc7a         sign-off    -0.229    --         -0.518   --        0      0           49,553  --
 024    second fix round, 8c81253    sign-off    +0.052    --         0        +0.137    0      0           49,553  1.036
+025    early SRAM clocks, ea3c890   fix         +0.112    --         0        +0.160    --     --          49,553  --
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
@@ -72,4 +73,6 @@ Run 022 passed sign-off but for its stale pending rows, and failed the own hold-
 Run 023 ended in SIGNOFF PASS with every own check passing (record 015).
 Run 024 is ``make design`` from a fresh clone of 191fc7a (the header, pairing and sequence repairs). Its
 first sign-off failed setup and clock slew, and after a second fix round on sign-off's extraction it ended
-in SIGNOFF PASS with every own check passing but the clock report's SRAM leads (record 016).
+in SIGNOFF PASS with every own check passing but the clock report's SRAM leads (record 016). Run 025 is a
+third fix round on run 024's database, with the fix stage's estimate (setup at slow, hold at fast); it was
+not routed to the end.
