@@ -106,5 +106,14 @@ Run 025, third fix round
 The fix stage of ea3c890 (buffers beside early SRAM clock pins, with the two mends of 4161c87 and ea3c890)
 was started on run 024's signed-off variant, with that sign-off's parasitics, into ``lanes1_fix_fix_fix``.
 In the stage's own timing the four lane SRAMs took 3 to 5 buffers each and led by 0.764 to 0.819 ns at
-slow, and setup was estimated at +0.112 ns at slow (+0.186 ns before the step). Its routing had not
-ended when this session stopped, so neither sign-off nor the own checks ran on it.
+slow, and setup was estimated at +0.112 ns at slow (+0.186 ns before the step). The round routed to the
+end, and the own clock report on its database passed::
+
+    slow     SRAM u_lane_0.g_bank[0].u_rx_a.u_macro            clk   early  0.811
+    slow     SRAM u_lane_0.g_bank[1].u_rx_a.u_macro            clk   early  0.744
+    slow     SRAM u_lane_0.g_bank[1].u_rx_b.u_macro            clk   early  0.761
+    slow     SRAM u_lane_0.g_bank[1].u_weight.u_macro          clk   early  0.765
+    CLOCK-REPORT PASS
+
+Every SRAM leads by 0.624 to 0.917 ns at slow, and ``aclk`` stands 0.063 ns after ``clk`` at slow and
+0.068 ns ahead at fast. Sign-off and the other own checks did not run on it.

@@ -74,5 +74,5 @@ Run 023 ended in SIGNOFF PASS with every own check passing (record 015).
 Run 024 is ``make design`` from a fresh clone of 191fc7a (the header, pairing and sequence repairs). Its
 first sign-off failed setup and clock slew, and after a second fix round on sign-off's extraction it ended
 in SIGNOFF PASS with every own check passing but the clock report's SRAM leads (record 016). Run 025 is a
-third fix round on run 024's database, with the fix stage's estimate (setup at slow, hold at fast); it was
-not routed to the end.
+third fix round on run 024's database, with the fix stage's estimate (setup at slow, hold at fast); its own
+clock report passed, and it was not signed off.

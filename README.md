@@ -82,8 +82,9 @@ ceq: 28 passed`: setup +0.052 ns at slow, hold +0.137 ns, `aclk` 0.010 and -0.04
 workload against 35.09 mW for 1.1. Every own check passed but the clock report, in which four lane
 SRAMs lead the registers by 1.06 to 1.30 ns at slow against the window of 0.5 to 1.0 ns. The fix stage
 now adds clock buffers beside an early SRAM's pin (f13f27f, mended in 4161c87 and ea3c890). On run 024's
-database its own timing put the four SRAMs at 0.764 to 0.819 ns, with setup estimated at +0.112 ns, but
-that round (run 025) was not routed to the end, signed off or checked. signoff/pending lists the miss.
+database (run 025) the own clock report then passed, with every SRAM leading by 0.624 to 0.917 ns at
+slow, but that database was not signed off and its other own checks did not run. signoff/pending lists
+the miss of run 024.
 
 Still open for release 1.2: a database whose own clock report passes, one `make signoff` from a fresh
 clone of one commit, `make release` (`--release` and the views) and the tag `v1.2`.
