@@ -74,6 +74,7 @@ bench_internal: bench_internal_build
 BENCH_MUTANTS = 13_weight_read_in_write:+test=workload:read.enable.high.during.a.write \
 	92_compare_valid_stall:+test=backpressure,+seed=3:valid.tags.in.the.interpolator.pipeline \
 	94_accumulator_idle:+test=workload:changed.to.*without.a.valid.sample \
+	95_in_block_after_skip:+test=malformed_dft:follows.dft_last.but.was.taken.as.part.of.the.block.before.it \
 	97_band_gate_open:+test=workload:band.builder.clock.running \
 	98_read_gate_open:+test=workload:clock.gate.u_lane_0.g_read.1..u_gate_rx_a.passed.an.edge \
 	99_queue_gate_open:+test=workload:clock.gate.u_out.g_queue.3..u_gate.passed.an.edge \

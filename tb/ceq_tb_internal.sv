@@ -8,6 +8,7 @@ package ceq_tb_internal;
   int macros_bound = 0;
   int band_gates_bound = 0;
   int band_builders_bound = 0;
+  int frame_controllers_bound = 0;
   int modules_bound = 0;
   bit on = 0;
 
@@ -146,9 +147,12 @@ module ceq_tb_internal_monitor (
       if (ceq_tb_internal::band_builders_bound != 1)
         ceq_tb.fail($sformatf("band builder carrier check bound %0d times, expected 1",
                               ceq_tb_internal::band_builders_bound));
+      if (ceq_tb_internal::frame_controllers_bound != 1)
+        ceq_tb.fail($sformatf("DFT block start check bound %0d times, expected 1",
+                              ceq_tb_internal::frame_controllers_bound));
       check_gates_bound();
       ceq_tb_internal::on = 1;
-      $display("internal checks: SRAM enables of %0d macros, %0d of %0d clock gates, band builder carriers, interpolator and correlator pipelines",
+      $display("internal checks: SRAM enables of %0d macros, %0d of %0d clock gates, band builder carriers, DFT block starts, interpolator and correlator pipelines",
                ceq_tb_internal::macros_bound, gates_found, ceq_tb_internal::GATES);
     end
   end
@@ -282,6 +286,55 @@ module ceq_tb_band_check (
         end
       end
       if (response_valid) entered.push_back(response_carrier);
+    end
+  end
+
+endmodule
+
+// A DFT block starts at the first word after dft_last, or after a reset, and frame control decides it by
+// its own dft_kind. After DFT_LONG the words up to dft_last are ignored, and the next word starts a block
+// again. The start of each word is taken as it enters the input queue and compared when the word leaves.
+module ceq_tb_block_check (
+  input logic clk,
+  input logic reset_n,
+  input logic dft_word_valid,
+  input logic dft_word_last,
+  input logic queue_pop,
+  input logic first_word
+);
+
+  bit starts [$];
+  bit block_start = 1;
+  bit start;
+  longint words = 0;
+
+  initial ceq_tb_internal::frame_controllers_bound++;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      starts.delete();
+      block_start = 1;
+      words = 0;
+    end else begin
+      if (queue_pop) begin
+        if (starts.size() == 0) begin
+          if (ceq_tb.u_internal.judging())
+            ceq_tb.fail($sformatf("%m: word taken from an empty input queue"));
+        end else begin
+          start = starts.pop_front();
+          words++;
+          if (ceq_tb.u_internal.judging() && start && !first_word)
+            ceq_tb.fail($sformatf("%m: DFT word %0d since reset follows dft_last but was taken as part of the block before it",
+                                  words));
+          if (ceq_tb.u_internal.judging() && !start && first_word)
+            ceq_tb.fail($sformatf("%m: DFT word %0d since reset was taken as the first word of a block with no dft_last before it",
+                                  words));
+        end
+      end
+      if (dft_word_valid) begin
+        starts.push_back(block_start);
+        block_start = dft_word_last;
+      end
     end
   end
 
@@ -785,6 +838,7 @@ bind RM_IHPSG13_1P_256x32_c2_bm_bist ceq_tb_sram_check u_sram_check (
 bind sg13g2_slgcp_1 ceq_tb_gate_check u_gate_check (.gated_clock(GCLK));
 bind ceq_clock_gate ceq_tb_clock_gate_check u_clock_check (.gated_clk(gated_clk));
 bind ceq_band ceq_tb_band_check u_band_check (.*);
+bind ceq_frame_ctrl ceq_tb_block_check u_block_check (.*);
 bind ceq_interp ceq_tb_interp_check u_interp_check (.*);
 bind ceq_hdr_corr ceq_tb_corr_check u_corr_check (.*);
 bind ceq_hdr_corr ceq_tb_correlator_work u_gate_work (.*);
