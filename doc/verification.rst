@@ -124,20 +124,30 @@ coverage                    98.4% of lines, 96.5% of branches; 98.5% and 96.8% i
 mutants, all modules        29 of 30 caught (26 needed); 29 of 30 in 1.1
 mutants, control logic      16 of 20 caught (14 needed); 18 of 20 in 1.1
 directed runs               25 of 25 pass in ``make bench_defects``
-checks inside the block     24 of 24 runs pass, and the nine mutants fail
+checks inside the block     24 of 24 runs pass, and the ten mutants fail
 two lanes                   workload and boundary pass
 reciprocal                  all 32,768 normalized divisors, each twice
 ==========================  ==========================================
 
-The directed-run and internal-check rows come from ``make bench_defects`` and ``make bench_internal
-bench_internal_bad`` on the tree of commit dc10310, the two-lane row from ``make bench_lanes2`` on 0588b90,
-and the reciprocal row from ``make recip_check`` on 38f93a4, since the reciprocal has not changed. The
-coverage lost in the band builder is in its saturation and large-shift branches, which no vector reaches.
+The directed-run row comes from ``make bench_defects`` on the tree of commit dc10310, the internal-check
+row from ``make bench_internal bench_internal_bad`` on fc589b1, the two-lane row from ``make
+bench_lanes2`` on 0588b90, and the reciprocal row from ``make recip_check`` on 38f93a4, since the
+reciprocal has not changed. The coverage lost in the band builder is in its saturation and large-shift
+branches, which no vector reaches.
 
 In release 1.2's draw, mutants 17, 92, 95, 98 and 100 survive sign-off's twelve runs. The directed runs
-pairing_held_taps and pairing_at_tap_end kill 17 and 100 (table below), but sign-off's count does not
-include them. 95 (``in_block`` held after a skipped block's last word) and 98 (the band builder's
-``band_active`` held high) have no test of their own yet.
+pairing_held_taps and pairing_at_tap_end kill 17 and 100, and the checks inside the block kill 95 in the
+malformed_dft run and 98 in the workload run (table below), but sign-off's count does not include them.
+
+- 95 keeps ``in_block`` high after the last word of a block skipped for ``DFT_LONG`` (line 372 of
+  ``rtl/ceq_frame_ctrl.sv``), so frame control takes the next block as the rest of the long one. In
+  malformed_dft each long block is followed by a body, and the long block has already been counted as
+  a body, so that body still pairs with its own response and no port changes.
+- 98 holds the band builder's ``band_active`` at 1 (line 317 of ``rtl/ceq_band.sv``). This is the change
+  of mutant 97 of release 1.1's draw, and ``97_band_gate_open.diff`` reproduces it.
+
+When we ran sign-off's design, bench and mutants checks on commit 2744cc3, 98 was judged equivalent, and
+17, 92, 95 and 100 survived.
 
 Three mutants of release 1.1's draw survive (13, 92, and 96, which keeps the band builder's clock gate
 open like 97), and 94 survived release 1.0's draw. None of them changes a port. Each was applied to a
@@ -168,6 +178,8 @@ interpolator pipeline      the valid tags of the five stages count the operation
                            yet retired
 correlator accumulators    without a valid sample an accumulator holds, or during the write-out
                            takes its neighbour's value, the last one taking zero
+DFT block starts           every word after ``dft_last``, and the first word after a core reset,
+                           starts a block that frame control decides by its own ``dft_kind``
 band builder carriers      every weight word is written to the carrier whose response word
                            entered
 =========================  =======================================================================
@@ -188,8 +200,11 @@ mutant   run             first failure
                          operations in flight (cycle 68,286)
 94       workload        ``u_hdr_corr``: accumulator 5 changed to (927, 0) without a valid
                          sample, expected (0, 0) (cycle 55,000)
-97       workload        ``u_band.u_clock_gate.u_gate``: band builder clock running with no
-                         response in the band builder (cycle 7)
+95       malformed_dft   ``u_frame_ctrl``: DFT word 8,571 since reset follows ``dft_last`` but
+                         was taken as part of the block before it (cycle 56,791)
+97       workload        clock gate ``u_band.u_clock_gate`` passed an edge with no work in its
+                         group (cycle 3), then ``u_band.u_clock_gate.u_gate``: band builder clock
+                         running with no response in the band builder (cycle 7)
 carrier  malformed_dft   ``u_band``: weight word of carrier 0 written to carrier 1
                          (cycle 74,074)
 17       pairing_held    STATUS has BODY_DROPPED, expected none (cycle 226,227): a held head's
@@ -261,8 +276,9 @@ script                           checks
                                  banned cell or a Metal1 to Metal5 rules section
 ``scripts/views.tcl``            writes the hand-off views and refuses a missing database or SPEF
 ``tb/ceq_tb_internal.sv``        checks inside the block that sign-off cannot run (SRAM read enable,
-                                 interpolator valid tags, correlator accumulators, every clock gate's
-                                 edges against its group's work), built by ``make bench_internal``
+                                 interpolator valid tags, correlator accumulators, DFT block starts,
+                                 every clock gate's edges against its group's work), built by
+                                 ``make bench_internal``
 ``scripts/power_tables.py``      clock and load duty of every register group on the workload
                                  (``scripts/power_monitor.py`` generates the counters), and a sign-off
                                  power report by unit, cell group and register group
