@@ -638,6 +638,84 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+
+# Delay cells and buffers that keep an antenna fault
+# The router can join the diodes beside such a cell's input above the faulty layer, where they do not count, and
+# in the first release 1.2 run a hold buffer 150 um from its driver kept a Metal2 ratio of 214 behind six of
+# them. The cell is moved next to its driver, its diodes are removed, and the long wire then loads the larger
+# gates behind it.
+check_antennas -report_file $::env(REPORTS_DIR)/7_fix_antennas_first.log
+set report [open $::env(REPORTS_DIR)/7_fix_antennas_first.log]
+set faulty_pins {}
+set pin ""
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+    set pin $name
+  } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $faulty_pins} {
+    lappend faulty_pins $pin
+  }
+}
+close $report
+set moved_cells {}
+set moved_nets {}
+foreach pin $faulty_pins {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL" || ![regexp {^sg13g2_(dlygate|buf_)} [[$inst getMaster] getName]]} {
+    puts "Antenna fault left at $pin"
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    puts "Antenna fault left at $pin"
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  foreach iterm [$input getITerms] {
+    set diode [$iterm getInst]
+    lassign [$diode getLocation] x y
+    if {[$diode getMaster] eq $diode_master && abs($x - $old_x) + abs($y - $old_y) < [ord::microns_to_dbu 30.0]} {
+      odb::dbInst_destroy $diode
+    }
+  }
+  $inst setLocation {*}[[$driver getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  lappend moved_cells $inst
+  lappend moved_nets $input $output
+  puts [format "Moved %s next to its driver %s, %.1f um" [$inst getName] [[$driver getInst] getName] \
+    [ord::dbu_to_microns [expr {abs([lindex [$inst getLocation] 0] - $old_x) + abs([lindex [$inst getLocation] 1] - $old_y)}]]]
+}
+if {[llength $moved_cells] > 0} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $moved_cells && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $moved_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/7_fix_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 952 "The fixed design has unrouted nets"
