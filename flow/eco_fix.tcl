@@ -641,9 +641,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 
 # Delay cells and buffers that keep an antenna fault
 # The router can join the diodes beside such a cell's input above the faulty layer, where they do not count, and
-# in the first release 1.2 run a hold buffer 150 um from its driver kept a Metal2 ratio of 214 behind six of
-# them. The cell is moved next to its driver, its diodes are removed, and the long wire then loads the larger
-# gates behind it.
+# in the first release 1.2 run a hold buffer 190 um from its driver kept a Metal2 ratio of 214 behind six of
+# them. The cell and those diodes are moved next to its driver, and the long wire then loads the larger gates
+# behind it. The diodes are moved rather than removed because repair_antennas names a new diode by the count
+# of those in place and crashed on the name of one that was still there.
 check_antennas -report_file $::env(REPORTS_DIR)/7_fix_antennas_first.log
 set report [open $::env(REPORTS_DIR)/7_fix_antennas_first.log]
 set faulty_pins {}
@@ -677,14 +678,17 @@ foreach pin $faulty_pins {
     continue
   }
   lassign [$inst getLocation] old_x old_y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
   foreach iterm [$input getITerms] {
     set diode [$iterm getInst]
     lassign [$diode getLocation] x y
     if {[$diode getMaster] eq $diode_master && abs($x - $old_x) + abs($y - $old_y) < [ord::microns_to_dbu 30.0]} {
-      odb::dbInst_destroy $diode
+      $diode setLocation $driver_x $driver_y
+      $diode setPlacementStatus PLACED
+      lappend moved_cells $diode
     }
   }
-  $inst setLocation {*}[[$driver getInst] getLocation]
+  $inst setLocation $driver_x $driver_y
   $inst setPlacementStatus PLACED
   lappend moved_cells $inst
   lappend moved_nets $input $output
