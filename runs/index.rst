@@ -34,13 +34,16 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 024    1.2 repairs, 191fc7a         sign-off    -0.229    --         -0.518   --        0      0           49,553  --
 024    second fix round, 8c81253    sign-off    +0.052    --         0        +0.137    0      0           49,553  1.036
 025    early SRAM clocks, ea3c890   fix         +0.112    --         0        +0.160    --     --          49,553  --
+026    make signoff of 2744cc3      sign-off    +0.030    --         0        +0.146    0      0           49,553  1.037
+027    antenna step, 36ce93d        fix         --        --         --       --        --     --          49,553  --
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
 :doc:`004_clean_final_and_fix_stage`, :doc:`005_frozen_rtl_full_signoff`,
 :doc:`006_clean_signoff_one_commit`, :doc:`007_kit_update_eco`, :doc:`008_release_run_097306c`,
 :doc:`009_release_run_73df722`, :doc:`010_area_recovery_synthesis`, :doc:`011_routed_release_11`, :doc:`012_release_run_70bf2ff`, :doc:`013_power_gates_and_tree`,
-:doc:`014_routed_release_12`, :doc:`015_release_12_signoff`. Run 003 was timed with sign-off's parasitics but not signed off in full.
+:doc:`014_routed_release_12`, :doc:`015_release_12_signoff`, :doc:`016_release_12_defects`,
+:doc:`017_release_12_antenna`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
 Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 to 007 are
@@ -76,3 +79,6 @@ first sign-off failed setup and clock slew, and after a second fix round on sign
 in SIGNOFF PASS with every own check passing but the clock report's SRAM leads (record 016). Run 025 is a
 third fix round on run 024's database, with the fix stage's estimate (setup at slow, hold at fast); its own
 clock report passed, and it was not signed off.
+Run 026 is ``make signoff`` from a fresh clone of 2744cc3 on a new machine; it failed only sign-off's
+antenna check, and every own check passed (record 017). Run 027 ran the fix rounds of 36ce93d on run 026's
+design database, and its second round crashed in ``repair_antennas``.

@@ -7,14 +7,15 @@ four decision-directed passes of intercarrier-interference cancellation over the
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Release 1.2, routed and signed off in run 024, cells coloured by unit](runs/release_8c81253_layout.png)
+![Release 1.2, routed in run 026, cells coloured by unit](runs/release_2744cc3_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
 macros in the west strip. The lane and band builder logic fills the channel between the rows, and the
-output logic sits at its east end by the demapper pins. The picture is the database that signed off in
-run 024 (`runs/016_release_12_defects.rst`), drawn by `make layout_picture` with the standard cells
-coloured by unit and the power grid left out. Release 1.1's signed-off database is drawn in
-`runs/release_70bf2ff_layout.png` and release 1.0's in `runs/clean_66437bf_layout.png`.
+output logic sits at its east end by the demapper pins. The picture is the routed database of run 026
+(`runs/017_release_12_antenna.rst`), drawn by `make layout_picture` with the standard cells coloured by
+unit and the power grid left out. Run 024's database is drawn in `runs/release_8c81253_layout.png`,
+release 1.1's signed-off database in `runs/release_70bf2ff_layout.png` and release 1.0's in
+`runs/clean_66437bf_layout.png`.
 
 ## Targets and results
 
@@ -33,27 +34,27 @@ in placement RC and extraction alike). Release 1.1 is commit 70bf2ff (tag `v1.1`
 views` built. Later commits change only records, `runs/signoff.csv`, this README and the picture. The
 record compares every sign-off figure of 1.1 with a fresh sign-off of 1.0 at 73df722.
 
-| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 024, design 191fc7a, signed off at 8c81253) | 1.2 status |
+| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 026, `make signoff` of 2744cc3) | 1.2 status |
 |---|---|---|---|---|---|---|---|
-| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met | +0.052 ns at slow (shift +17.048) | met |
+| core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met | +0.030 ns at slow (shift +17.048) | met |
 | AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met | included above | met |
-| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.020 ns at fast, both modes (+0.057 slow, +0.047 typ) | met | +0.137 ns at fast, both modes (+0.239 typ, +0.400 slow) | met |
+| hold | 50 ps uncertainty, every corner | +0.032 ns at fast, both modes | +0.053 ns at fast | +0.020 ns at fast, both modes (+0.057 slow, +0.047 typ) | met | +0.146 ns at fast, both modes (+0.228 typ, +0.345 slow) | met |
 | scan shift | 25 MHz, eight chains, full scan | 8 chains of 924 flops, 3 lockup latches, flushed | the same, flushed | 8 chains, 5,870 flops, 3 lockup latches, flushed | met | 8 chains, 5,972 flops, 4 lockup latches, flushed | met |
 | port budgets | sync 4.4, DFT engine 5.0, demapper 5.5, AXI 8.9 ns | sdc and constrained pass | pass | sdc 21 of 21, constrained 19 of 19 | met | sdc 21 of 21, constrained 19 of 19 | met |
 | outline | die_area_um2 at most 7,627,200 (goal), 56% at 1.25:1 | 7,627,137 um2, 3088.76 x 2469.32 um | the same, frozen | 7,317,366 um2, 3023.48 x 2420.18 um (goal 7,317,400) | met | 7,317,366 um2, 3023.48 x 2420.18 um, the outline of 1.1 | met |
 | edges | sync and DFT west, demapper east, AXI north | `make check_floorplan` passes | pins and pin order frozen | `make check_floorplan` 0 misses | met | pins, pin order and macro places of 1.1; `check_floorplan` 0 misses | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing passes | routing passes | routing 6 of 6 | met | routing 6 of 6 | met |
 | static IR drop | within 3% per rail | 0.043% (fed at the TopMetal1 block pins) | 0.043% | 0.060% (fed at the TopMetal1 block pins) | met | 0.051% (fed at the TopMetal1 block pins) | met |
-| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met | 0.624 to 1.297 ns at slow; four lane SRAMs 1.064 to 1.297 | missed; fix stage changed after the run |
-| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals 0.084 and -0.047 | met | 0.063 ns at slow, -0.068 at fast by the clock report; sign-off's goals 0.010 and -0.046 | met |
+| SRAM clock lead | 0.5 to 1.0 ns before the registers' mean | 0.624 to 0.952 ns at slow | 0.630 to 0.957 ns | 0.562 to 0.961 ns at slow | met | 0.624 to 0.916 ns at slow | met |
+| aclk against clk | mean latencies within 0.1 ns | 0.096 ns at slow by the clock report (sign-off's derated means: 0.101) | 0.049 ns (sign-off's: 0.058, a goal) | 0.081 ns at slow, -0.046 at fast by the clock report; sign-off's goals 0.084 and -0.047 | met | 0.063 ns at slow, -0.068 at fast by the clock report; sign-off's goals 0.011 and -0.045 | met |
 | clock fanout | the kit's limit of eight loads per clock cell, antenna diodes aside (sign-off's electrical check) | at most 8 | at most 8 | largest 8 logic loads (11 with antenna diodes); electrical 19 of 19 | met | largest 8; electrical 19 of 19 | met |
-| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met | 3.50% | met |
+| hold buffers | under 10% of standard-cell area | 1.40% | 1.39% | 0.92% | met | 3.54% | met |
 | banned cells | none on the updated kit | 5,909 sg13g2_buf_1 | 0 | 0 | met | 0 | met |
 | ECO changes | at most 5% of instances | -- | 0.112% (89 of 79,379) | -- | release 1.0 only | -- | release 1.0 only |
 | frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 | met | 37,904 | met |
 | cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013), 66,642 placed | aim missed by 4,902 | 49,553 after synthesis (+557 for the repairs) | reported |
-| power | (reported) | 37.12 mW, workload, typical; clock network 17.09 | 37.72 mW | 35.09 mW; clock network 15.37 | reported | 26.15 mW, workload, typical; clock tree 11.39, registers 7.53; goal at most 28.0 | met |
-| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met (extra rules and density not run) | 3 of 3, 11 of 11 | met (extra rules and density not run) |
+| power | (reported) | 37.12 mW, workload, typical; clock network 17.09 | 37.72 mW | 35.09 mW; clock network 15.37 | reported | 26.23 mW, workload, typical; clock tree 11.55, registers 7.53; goal at most 28.0 | met |
+| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met (extra rules and density not run) | 3 of 3, 11 of 11; antenna failed at one net (213.83 against 200) | antenna missed; the others met (extra rules and density not run) |
 
 ## Status
 
@@ -75,19 +76,25 @@ fail on e0c495c and pass on 191fc7a, and every earlier run still passes in both 
 runs (malformed_sync, malformed_dft and backpressure) follow the new rules: the DFT engine model now
 returns one body block for every head start, as the interface requires.
 
-Run 024 (`runs/016_release_12_defects.rst`) laid the block out from 191fc7a. Sign-off of the first fix
-round failed setup by 0.229 ns behind a routed hold buffer and clock slew at two output registers, and a
-second fix round on sign-off's own extraction (`make fix_again`, 8c81253) then ended in `SIGNOFF PASS
-ceq: 28 passed`: setup +0.052 ns at slow, hold +0.137 ns, `aclk` 0.010 and -0.046 ns, 26.15 mW on the
-workload against 35.09 mW for 1.1. Every own check passed but the clock report, in which four lane
-SRAMs lead the registers by 1.06 to 1.30 ns at slow against the window of 0.5 to 1.0 ns. The fix stage
-now adds clock buffers beside an early SRAM's pin (f13f27f, mended in 4161c87 and ea3c890). On run 024's
-database (run 025) the own clock report then passed, with every SRAM leading by 0.624 to 0.917 ns at
-slow, but that database was not signed off and its other own checks did not run. signoff/pending lists
-the miss of run 024.
+Run 024 (`runs/016_release_12_defects.rst`) laid the block out from 191fc7a and ended in `SIGNOFF PASS
+ceq: 28 passed` after a second fix round on sign-off's own extraction (`make fix_again`, 8c81253), but
+its own clock report failed: four lane SRAMs led the registers by 1.06 to 1.30 ns at slow against the
+window of 0.5 to 1.0 ns. The fix stage now adds clock buffers beside an early SRAM's pin (f13f27f,
+mended in 4161c87 and ea3c890).
 
-Still open for release 1.2: a database whose own clock report passes, one `make signoff` from a fresh
-clone of one commit, `make release` (`--release` and the views) and the tag `v1.2`.
+Run 026 (`runs/017_release_12_antenna.rst`) is `make signoff FLOW_CORES=6 SIGNOFF_CORES=8` in one piece
+from a fresh clone of 2744cc3. Every own check passed, the clock report too (SRAM leads 0.624 to 0.916 ns
+at slow), but sign-off failed its antenna check, with 27 checks passing: one hold buffer 190 um from its
+driver kept a Metal2 ratio of 213.83 against 200 at its input, behind six diodes that the router had
+joined above Metal2. Setup was +0.030 ns at slow, hold +0.146 ns at fast, `aclk` 0.011 and -0.045 ns,
+and power 26.23 mW on the workload against 35.09 mW for 1.1. From 36ce93d the fix stage moves such a
+cell next to its driver, and 96100e9 mends a crash of `repair_antennas` that the first version caused
+(run 027).
+
+signoff/pending lists the antenna miss of run 026.
+
+Still open for release 1.2: a signed-off database, `make release` (`--release` and the views) and the
+tag `v1.2`.
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
@@ -131,9 +138,11 @@ Limits of what was run and known weaknesses:
   cycles (475 in the block's earlier runs), release 1.1 389 of 20,879 (run 016).
 - Three mutants of release 1.1 survive sign-off's mutants check (13, 92, 96), which passes at 96.7%;
   the verification document describes each. In run 024's draw, 17 and 100 (the new pairing logic) and
-  92, 95 and 98 survive (29 of 30 and 16 of 20 caught). Sign-off's bench takes at most twelve runs, so
-  the directed runs that kill 17 and 100 (`make bench_internal_bad`) stay outside its count, and 95 and 98
-  have no new test yet.
+  92, 95 and 98 survive (29 of 30 and 16 of 20 caught). In run 026's draw, 98 was proved equivalent and
+  17, 92, 95 and 100 survive (29 of 30 and 17 of 20). Sign-off's bench takes at most twelve runs, so the
+  runs of `make bench_internal_bad` that refuse 17, 92, 95 and 100 stay outside its count. 98 is the
+  change of release 1.1's mutant 97, which the same target refuses.
+- The `rtl` check of release 1.2 rests 389 of 21,005 compare points on random cycles (run 026).
 - Sign-off's bench, coverage and mutants checks use the twelve runs of `design.json`. The 25 directed
   runs of the repairs run in `make bench_defects` and, under the checks inside the block,
   `make bench_internal`, both CI steps.
@@ -155,15 +164,16 @@ Limits of what was run and known weaknesses:
   release 1.1 code keeps as separate branches; a comparison with release 1.0's band builder over
   472,997 words, outside the project, found no difference.
 
-The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit f13f27f with an
-empty HOME: `ci: 27 passed, 0 failed in 1803 s`, beside a fix stage and sign-off of run 024 on the same
-machine. After the kit views, they run in three streams side by side:
+The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 50b924b with an
+empty HOME: `ci: 27 passed, 0 failed in 1137 s`, beside a fix stage of run 026 on the same machine. Later
+commits change the fix stage and documents, which CI does not run. After the kit views, the checks run in
+three streams side by side:
 
 | stream | steps and their times in that run |
 |---|---|
-| flow | `ci_flow` (synthesis, floorplan, placement and the floorplan check) 1,200 s, `ci_early` 57 s, `scan_sim_placed` 68 s, `scan_sim_bad` 87 s, `reset_x` 24 s, `reset_x_bad` 20 s, `clock_power_bad` 18 s |
-| function | `ci_function` (sign-off's lock, design, bench, coverage and mutants checks) 241 s |
-| benches | `bench_lanes2` 177 s, `bench_defects` 148 s, `bench_internal` 206 s, `bench_internal_bad` 1,215 s (nine mutant builds), `bench_gates_bad` 2 s, `band_check` 11 s, `band_check_bad` 13 s, `recip_check` 10 s, `recip_check_bad` 10 s, and the bad inputs of the model, path excerpts, floorplan, outline, operator breakdown, kit update and power tables, each under 2 s |
+| flow | `ci_flow` (synthesis, floorplan, placement and the floorplan check) 673 s, `ci_early` 34 s, `scan_sim_placed` 44 s, `scan_sim_bad` 44 s, `reset_x` 11 s, `reset_x_bad` 10 s, `clock_power_bad` 8 s |
+| function | `ci_function` (sign-off's lock, design, bench, coverage and mutants checks) 173 s |
+| benches | `bench_lanes2` 114 s, `bench_defects` 102 s, `bench_internal` 122 s, `bench_internal_bad` 769 s (ten mutant builds), `bench_gates_bad` 2 s, `band_check` 6 s, `band_check_bad` 6 s, `recip_check` 5 s, `recip_check_bad` 5 s, and the bad inputs of the model, path excerpts, floorplan, outline, operator breakdown, kit update and power tables, each under 2 s |
 
 ## Layout of the repository
 
