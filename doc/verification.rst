@@ -112,8 +112,8 @@ pairing_turnaround at 110,000. All three targets are CI steps.
 Results
 -------
 
-The figures below come from sign-off's run of release 1.2 in run 026, ``make signoff`` from a fresh
-clone of 2744cc3 (RTL of 191fc7a). Release 1.1's figures, from commit 38f93a4, are given beside them.
+The figures below come from sign-off's run of release 1.2 in run 028 (RTL of 191fc7a), whose function
+checks gave the same figures as run 026, ``make signoff`` from a fresh clone of 2744cc3. Release 1.1's figures, from commit 38f93a4, are given beside them.
 
 ==========================  ==========================================
 check                       result

@@ -1,5 +1,5 @@
 Release 1.2 from a fresh clone, and the antenna fault of a far hold buffer
-=========================================================================
+==========================================================================
 
 Run 026
 -------
@@ -53,4 +53,42 @@ the cell instead of being removed.
 Run 028
 -------
 
-The fix rounds and sign-off of 96100e9 on run 026's design database were started at 02:42.
+The fix rounds of 96100e9 were run on run 026's design database in the same way. The first round
+again moved ``hold26409`` by 190.6 um next to its driver, together with its diodes, and ended with no
+antenna fault. The second round, on sign-off's extraction of the first, found six faults after routing,
+placed nine diodes without a crash and ended with none. Sign-off at 14 threads
+(``runs/release_96100e9_block_signoff.txt``)::
+
+    PASS  antenna      1 of 1 items passed, 247 s
+    PASS  slack        30 of 30 items passed, 401 s
+    figures: ... cell_area_um2=1.0366e+06 wire_length_um=3.3797e+06 power_mw=26.229 setup_slack_ns=0.030436
+             hold_slack_ns=0.14589 ... aclk_balance_slow_ns=0.01077 aclk_balance_fast_ns=-0.045455
+    SIGNOFF PASS ceq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The own checks, run by ``make own_checks`` on the same database beside sign-off, all passed: scan (8
+chains, 5,972 flops, 4 lockup latches, 1,534 shift cycles), the clock report (SRAM leads 0.624 to 0.916
+ns at slow, ``aclk`` 0.063 ns behind ``clk`` at slow and 0.068 ns ahead at fast), hold buffers 3.54%,
+four-state reset, floorplan (0 misses) and banned cells (none).
+
+======================  ==================  ==================  ==================
+figure                  run 024 (8c81253)  run 026 (2744cc3)  run 028 (96100e9)
+======================  ==================  ==================  ==================
+setup at slow (ns)      +0.052              +0.030              +0.030
+hold, worst (ns)        +0.137              +0.146              +0.146
+``aclk`` balance (ns)   0.010 / -0.046      0.011 / -0.045      0.011 / -0.045
+antenna                 pass                1 net, 213.83       pass
+power (mW)              26.146              26.229              26.229
+cell area (um2)         1,035,700           1,036,625           1,036,608
+wire length (um)        3,378,600           3,379,816           3,379,704
+hold buffers (%)        3.50                3.54                3.54
+SRAM leads at slow      0.624 to 1.297      0.624 to 0.916      0.624 to 0.916
+======================  ==================  ==================  ==================
+
+The design stage and the fix rounds ran in two clones, at 2744cc3 and 96100e9, whose only differences
+for the flow are the fix stage. A ``make signoff FLOW_CORES=6`` of 36ce93d in a fresh clone was started
+beside run 027 and stopped when that crash was found. No ``make signoff`` of 96100e9 in one piece was run. ``make release_block``
+(``--release``) and ``make views`` were not run.
+
+Mutants in run 028's draw: 29 of 30 and 17 of 20 caught, with 17, 92, 95 and 100 surviving, as in run
+026. Setup, hold and power equal run 026's to within 0.001 ns and 0.001 mW, since only the moved cell and
+its two nets differ.

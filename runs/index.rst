@@ -36,6 +36,7 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 025    early SRAM clocks, ea3c890   fix         +0.112    --         0        +0.160    --     --          49,553  --
 026    make signoff of 2744cc3      sign-off    +0.030    --         0        +0.146    0      0           49,553  1.037
 027    antenna step, 36ce93d        fix         --        --         --       --        --     --          49,553  --
+028    antenna step, 96100e9        sign-off    +0.030    --         0        +0.146    0      0           49,553  1.037
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
@@ -81,4 +82,6 @@ third fix round on run 024's database, with the fix stage's estimate (setup at s
 clock report passed, and it was not signed off.
 Run 026 is ``make signoff`` from a fresh clone of 2744cc3 on a new machine; it failed only sign-off's
 antenna check, and every own check passed (record 017). Run 027 ran the fix rounds of 36ce93d on run 026's
-design database, and its second round crashed in ``repair_antennas``.
+design database, and its second round crashed in ``repair_antennas``. Run 028 ran
+the fix rounds of 96100e9 on the same design database and ended in SIGNOFF PASS with every own check
+passing; it is release 1.2's signed-off design.

@@ -7,13 +7,14 @@ four decision-directed passes of intercarrier-interference cancellation over the
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Release 1.2, routed in run 026, cells coloured by unit](runs/release_2744cc3_layout.png)
+![Release 1.2, routed and signed off in run 028, cells coloured by unit](runs/release_96100e9_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
 macros in the west strip. The lane and band builder logic fills the channel between the rows, and the
-output logic sits at its east end by the demapper pins. The picture is the routed database of run 026
+output logic sits at its east end by the demapper pins. The picture is the database that signed off in run 028
 (`runs/017_release_12_antenna.rst`), drawn by `make layout_picture` with the standard cells coloured by
-unit and the power grid left out. Run 024's database is drawn in `runs/release_8c81253_layout.png`,
+unit and the power grid left out. Run 026's database is drawn in `runs/release_2744cc3_layout.png`, run 024's in
+`runs/release_8c81253_layout.png`,
 release 1.1's signed-off database in `runs/release_70bf2ff_layout.png` and release 1.0's in
 `runs/clean_66437bf_layout.png`.
 
@@ -34,7 +35,7 @@ in placement RC and extraction alike). Release 1.1 is commit 70bf2ff (tag `v1.1`
 views` built. Later commits change only records, `runs/signoff.csv`, this README and the picture. The
 record compares every sign-off figure of 1.1 with a fresh sign-off of 1.0 at 73df722.
 
-| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 026, `make signoff` of 2744cc3) | 1.2 status |
+| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 028, design 2744cc3, fix and sign-off at 96100e9) | 1.2 status |
 |---|---|---|---|---|---|---|---|
 | core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met | +0.030 ns at slow (shift +17.048) | met |
 | AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met | included above | met |
@@ -54,7 +55,7 @@ record compares every sign-off figure of 1.1 with a fresh sign-off of 1.0 at 73d
 | frame time | 50,000 cycles per frame; goal 47,500 | 37,910 (testbench workload run) | the same RTL | 37,904 | met | 37,904 | met |
 | cells | about 31,000 planned, ceiling 62,000; 1.1 aims at 43,000 | 57,464 after synthesis | unchanged | 47,902 after synthesis (run 013), 66,642 placed | aim missed by 4,902 | 49,553 after synthesis (+557 for the repairs) | reported |
 | power | (reported) | 37.12 mW, workload, typical; clock network 17.09 | 37.72 mW | 35.09 mW; clock network 15.37 | reported | 26.23 mW, workload, typical; clock tree 11.55, registers 7.53; goal at most 28.0 | met |
-| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met (extra rules and density not run) | 3 of 3, 11 of 11; antenna failed at one net (213.83 against 200) | antenna missed; the others met (extra rules and density not run) |
+| DRC, LVS | no marker, no waiver | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | 3 of 3, 11 of 11 | met (extra rules and density not run) | 3 of 3, 11 of 11; antenna 1 of 1 | met (extra rules and density not run) |
 
 ## Status
 
@@ -91,10 +92,16 @@ and power 26.23 mW on the workload against 35.09 mW for 1.1. From 36ce93d the fi
 cell next to its driver, and 96100e9 mends a crash of `repair_antennas` that the first version caused
 (run 027).
 
-signoff/pending lists the antenna miss of run 026.
+Run 028 ran the two fix rounds and sign-off of 96100e9 on run 026's design database, in a second clone,
+since the design stage reads nothing that changed after 2744cc3. The first round moved the far hold buffer
+next to its driver, and sign-off gave `SIGNOFF PASS ceq: 28 passed`: setup +0.030 ns at slow, hold
++0.146 ns at fast, `aclk` 0.011 and -0.045 ns, and 26.23 mW on the workload. Every own check passed: the
+clock report (SRAM leads 0.624 to 0.916 ns at slow), scan, hold buffers at 3.54%, four-state reset,
+floorplan and banned cells. Release 1.2 is signed off on this database
+(`runs/release_96100e9_block_signoff.txt`).
 
-Still open for release 1.2: a signed-off database, `make release` (`--release` and the views) and the
-tag `v1.2`.
+Still open for release 1.2: `make release` (`--release` and the views), which was not run, the tag
+`v1.2`, and one `make signoff FLOW_CORES=6` of 96100e9 in one piece, which was not run either.
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
