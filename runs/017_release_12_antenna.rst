@@ -71,7 +71,7 @@ ns at slow, ``aclk`` 0.063 ns behind ``clk`` at slow and 0.068 ns ahead at fast)
 four-state reset, floorplan (0 misses) and banned cells (none).
 
 ======================  ==================  ==================  ==================
-figure                  run 024 (8c81253)  run 026 (2744cc3)  run 028 (96100e9)
+figure                  run 024 (8c81253)   run 026 (2744cc3)   run 028 (96100e9)
 ======================  ==================  ==================  ==================
 setup at slow (ns)      +0.052              +0.030              +0.030
 hold, worst (ns)        +0.137              +0.146              +0.146
