@@ -92,11 +92,12 @@ hold for the block.
 - A response answers only a tap block whose last tap was sent before the response's first word. A
   mean response answers the oldest such tap block that no response has answered yet.
 - The response pairs with its tap block's own body. If j heads started after the start of the tap
-  block's second head and before its last tap was sent (j is 0 unless the interpolator waited for a
-  settings copy), that body is the one returned j body blocks before the newest body block at the
-  response's first word, counting every body block, malformed ones too. If that body is not complete
-  and waiting, the response is discarded with its half-difference block and sets
-  ``RESPONSE_DROPPED``. Waiting bodies returned before that body are freed and set ``BODY_DROPPED``.
+  block's second head and before its last tap was sent (j is 0 unless the last tap is sent after the
+  next head's ``sync_sof``, for example after a wait for a settings copy or for ``tap_ready``), that
+  body is the one returned j body blocks before the newest body block at the response's first word,
+  counting every body block, malformed ones too. If that body is not complete and waiting, the
+  response is discarded with its half-difference block and sets ``RESPONSE_DROPPED``. Waiting bodies
+  returned before that body are freed and set ``BODY_DROPPED``.
   The count saturates at 3, so with j of 3 or more the response is discarded and every waiting body
   returned three or more body blocks before the newest is freed.
 - A response with no tap block to answer is discarded with its half-difference block and sets
