@@ -11,8 +11,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ceq/$(FLOW_VARIANT)
 # bans four more cells (mk/kit.mk).
 FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 $(KIT_BANNED)
 
-# Threads of each flow step
-FLOW_CORES ?= 8
+# Threads of each flow step. A routed result repeats exactly only at one thread count, and the release 1.2
+# runs use 6.
+FLOW_CORES ?= 6
 
 # The platform sets its synthesis buffer (sg13g2_buf_1) and extraction rules outright, so both are given here too
 ORFS_SETTINGS = DESIGN_CONFIG=$(CEQ_ROOT)/flow/config.mk \
