@@ -37,6 +37,7 @@ run    change                       stage       clk WNS   aclk WNS   TNS      ho
 026    make signoff of 2744cc3      sign-off    +0.030    --         0        +0.146    0      0           49,553  1.037
 027    antenna step, 36ce93d        fix         --        --         --       --        --     --          49,553  --
 028    antenna step, 96100e9        sign-off    +0.030    --         0        +0.146    0      0           49,553  1.037
+029    release 1.2 at 4954629       sign-off    +0.030    --         0        +0.146    0      0           49,553  1.037
 =====  ===========================  ==========  ========  =========  =======  ========  =====  ==========  ======  ==========
 
 Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_first_signoff`,
@@ -44,7 +45,7 @@ Records: :doc:`001_first_synthesis`, :doc:`002_first_routed_run`, :doc:`003_firs
 :doc:`006_clean_signoff_one_commit`, :doc:`007_kit_update_eco`, :doc:`008_release_run_097306c`,
 :doc:`009_release_run_73df722`, :doc:`010_area_recovery_synthesis`, :doc:`011_routed_release_11`, :doc:`012_release_run_70bf2ff`, :doc:`013_power_gates_and_tree`,
 :doc:`014_routed_release_12`, :doc:`015_release_12_signoff`, :doc:`016_release_12_defects`,
-:doc:`017_release_12_antenna`. Run 003 was timed with sign-off's parasitics but not signed off in full.
+:doc:`017_release_12_antenna`, :doc:`018_release_run_4954629`. Run 003 was timed with sign-off's parasitics but not signed off in full.
 The clk and hold figures of run 002 are sign-off's (setup at slow, hold at fast, both modes), the aclk figure
 the flow's after the clock tree.
 Run 004 is the flow's own final report (not signed off; its fix stage stopped). Runs 005 to 007 are
@@ -84,4 +85,7 @@ Run 026 is ``make signoff`` from a fresh clone of 2744cc3 on a new machine; it f
 antenna check, and every own check passed (record 017). Run 027 ran the fix rounds of 36ce93d on run 026's
 design database, and its second round crashed in ``repair_antennas``. Run 028 ran
 the fix rounds of 96100e9 on the same design database and ended in SIGNOFF PASS with every own check
-passing; it is release 1.2's signed-off design.
+passing.
+Run 029 is release 1.2: ``make signoff`` from a fresh clone of 4954629 ended in SIGNOFF PASS with every
+own check passing, with the figures of run 028, and ``make release`` followed in the same build (record
+018).
