@@ -94,7 +94,8 @@ standard-cell Liberty (``KIT_SLOW_LIB_FILES``, ``KIT_TYP_LIB_FILES`` and ``KIT_F
 SPEF of the block's sign-off run. For release 1.0, ``make eco_views`` writes those of its ECO database
 (variant ``ECO_VARIANT``, by default the flow variant with ``_eco``) into ``build/views/ceq_eco/``, with
 the SPEF from ``build/signoff/ceq_eco/parasitics/``. Every file is named for the block, ``ceq_top``. The
-figures in this section come from release 1.0's signed-off variant run4_fix3 and the sign-off run on it.
+figures in this section come from release 1.2's views, which ``make release`` built in run 029 from the
+signed-off variant ``lanes1_fix_fix`` and the ``--release`` sign-off run on it.
 
 A run that misses an input, or whose step writes nothing, stops with ``VIEWS FAIL`` and leaves the
 previous views in place. ``make views_bad`` checks that a missing database and a missing SPEF folder
@@ -103,13 +104,13 @@ are refused.
 ==========================  ==============  ==========================================================
 file                        size            content
 ==========================  ==============  ==========================================================
-ceq_top.gds                 125.6 MB        final layout with filler cells, as the flow wrote it
-ceq_top.lef                 49.5 kB         abstract with pins and obstructions
+ceq_top.gds                 114.6 MB        final layout with filler cells, as the flow wrote it
+ceq_top.lef                 49.2 kB         abstract with pins and obstructions
 ceq_top_pins.txt            21.5 kB         pin order
-ceq_top.v                   9.2 MB          netlist without supply pins
-ceq_top_pg.v                11.6 MB         netlist with VDD and VSS on every cell
+ceq_top.v                   7.6 MB          netlist without supply pins
+ceq_top_pg.v                9.6 MB          netlist with VDD and VSS on every cell
 ceq_top_CORNER.lib          213 kB each     timing model of the functional mode
-ceq_top_CORNER.spef         84.6 MB each    parasitics of the sign-off extraction
+ceq_top_CORNER.spef         75.7 MB each    parasitics of the sign-off extraction
 ceq_top_func.sdc            3.8 kB          functional mode constraints
 ceq_top_shift.sdc           2.7 kB          scan shift constraints
 ==========================  ==============  ==========================================================
@@ -122,15 +123,15 @@ decap cells are left out of both netlists, as they have no signal pins. The ante
 Abstract and layers
 ~~~~~~~~~~~~~~~~~~~
 
-The abstract comes from ``write_abstract_lef -bloat_occupied_layers``. The macro is 3088.76 x 2469.32 um
+The abstract comes from ``write_abstract_lef -bloat_occupied_layers``. The macro is 3023.48 x 2420.18 um
 (class BLOCK) and holds:
 
 - 285 signal pins, each a 0.2 x 0.72 um rectangle at the die edge, on Metal2 along the north edge and on
   Metal3 along the west and east edges. None is on the south edge.
-- The supply pins VDD (USE POWER) and VSS (USE GROUND), each 41 TopMetal1 straps 4.0 um wide that run
-  north to south over the core (y = 18.3 to 2450.1 um) at a pitch of 75.6 um, with a VSS strap 6.0 um
+- The supply pins VDD (USE POWER) and VSS (USE GROUND), each 39 TopMetal1 straps 4.0 um wide that run
+  north to south over the core (y = 18.3 to 2400.9 um) at a pitch of 75.6 um, with a VSS strap 6.0 um
   west of each VDD strap.
-- One obstruction per layer on Metal1 to TopMetal1, from x = 0 to 3088.76 um and from y = 18.27 um up to
+- One obstruction per layer on Metal1 to TopMetal1, from x = 0 to 3023.48 um and from y = 18.27 um up to
   the north edge. Below y = 18.27 um the layout has no shape on any of these layers.
 
 Inside the outline the block uses Metal1 to Metal5 for its cells and signal routes (routed on Metal2 to
@@ -155,8 +156,8 @@ or by y along the west and east edges.
 edge    layer   inputs  outputs  range along the edge
 ======  ======  ======  =======  =======================
 north   Metal2  73      41       x = 153.1 to 424.3 um
-east    Metal3  1       38       y = 1167.2 to 1247.0 um
-west    Metal3  87      45       y = 442.7 to 1998.8 um
+east    Metal3  1       38       y = 969.8 to 1049.6 um
+west    Metal3  87      45       y = 442.7 to 1948.4 um
 ======  ======  ======  =======  =======================
 
 Timing models
@@ -169,7 +170,7 @@ sign-off SPEF, and every net with a load is checked to be annotated. From releas
 take the updated kit's copy of the flow platform's standard-cell Liberty, which the flow and sign-off
 read too. Release 1.0's block models took the kit's Liberty (revision 0.1.4), as its flow did, while
 sign-off timed it with the platform's copy (revision 0.1.3), and its ECO's models took the updated copy. The
-610 drivers without a load (the clock tree's dummy loads, unused SRAM output buffers and the unused AXI
+578 drivers without a load (the clock tree's dummy loads, unused SRAM output buffers and the unused AXI
 address and protection inputs) have no wire and are not annotated. The model's copy of the SDC drops
 ``set_driving_cell``, because the chip's own driver is timed into the model's input pins.
 
@@ -189,9 +190,9 @@ and maximum clock tree paths. They are the tree's own, without the SDC's 5% dera
 =================  ===============  ===============
 corner             clk (ns)         aclk (ns)
 =================  ===============  ===============
-slow_1p08V_125C    1.423 to 2.575   2.846 to 2.968
-typ_1p20V_25C      0.935 to 1.707   1.762 to 1.851
-fast_1p32V_m40C    0.653 to 1.226   1.163 to 1.234
+slow_1p08V_125C    2.299 to 3.673   3.349 to 3.502
+typ_1p20V_25C      1.509 to 2.380   2.093 to 2.201
+fast_1p32V_m40C    1.056 to 1.688   1.430 to 1.501
 =================  ===============  ===============
 
 The two SDC files are the block's own, unchanged. Both source the sign-off's ``sdc.tcl`` for
@@ -201,7 +202,7 @@ registers, so they can only be read where that file is installed.
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
 
-The sign-off run on run4_fix3 measured a static drop of 0.043% on VDD (0.52 mV) and 0.042% on VSS
-(0.50 mV) for the workload's 37.12 mW at the typical corner, with the grid fed at every TopMetal1 pin
-of the block. That leaves about 2.95% of the 3% allowed per rail to the chip's grid up to the straps,
+The ``--release`` sign-off run of run 029 measured a static drop of 0.038% on VDD (0.46 mV) and 0.051%
+on VSS (0.61 mV) for the workload's 26.23 mW at the typical corner, with the grid fed at every TopMetal1
+pin of the block. That leaves about 2.95% of the 3% allowed per rail to the chip's grid up to the straps,
 provided the chip feeds every one of them.

@@ -112,8 +112,8 @@ pairing_turnaround at 110,000. All three targets are CI steps.
 Results
 -------
 
-The figures below come from sign-off's run of release 1.2 in run 028 (RTL of 191fc7a), whose function
-checks gave the same figures as run 026, ``make signoff`` from a fresh clone of 2744cc3. Release 1.1's figures, from commit 38f93a4, are given beside them.
+The figures below come from sign-off's run of release 1.2 in run 029, ``make signoff`` from a fresh
+clone of 4954629 (RTL of 191fc7a). Release 1.1's figures, from commit 38f93a4, are given beside them.
 
 ==========================  ==========================================
 check                       result
@@ -135,10 +135,11 @@ bench_lanes2`` on 0588b90, and the reciprocal row from ``make recip_check`` on 3
 reciprocal has not changed. The coverage lost in the band builder is in its saturation and large-shift
 branches, which no vector reaches.
 
-In run 024's draw of release 1.2, mutants 17, 92, 95, 98 and 100 survive sign-off's twelve runs. In run
-026's draw 98 was proved equivalent, and 17, 92, 95 and 100 survive. The directed runs pairing_held_taps
-and pairing_at_tap_end kill 17 and 100, and the checks inside the block kill 95 in the malformed_dft run
-and 98 in the workload run (table below), but sign-off's count does not include them.
+In run 029's draw of release 1.2, mutants 17, 92, 95 and 100 survive sign-off's twelve runs. The
+directed runs pairing_held_taps and pairing_at_tap_end kill 17 and 100, and the checks inside the block
+kill 92 in the backpressure run and 95 in the malformed_dft run (table below), but sign-off's count does
+not include them. Mutant 98 of run 024's draw of the same RTL survived sign-off's runs too, and the checks
+inside the block kill it in the workload run.
 
 - 95 keeps ``in_block`` high after the last word of a block skipped for ``DFT_LONG`` (line 372 of
   ``rtl/ceq_frame_ctrl.sv``), so frame control takes the next block as the rest of the long one. In

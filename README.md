@@ -7,16 +7,14 @@ four decision-directed passes of intercarrier-interference cancellation over the
 streaming symbols with channel state to the demapper. It is one flat block, `ceq`, on IHP SG13G2 at
 90 MHz, with ten SRAM macros.
 
-![Release 1.2, routed and signed off in run 028, cells coloured by unit](runs/release_96100e9_layout.png)
+![Release 1.2, routed and signed off in run 029, cells coloured by unit](runs/release_4954629_layout.png)
 
 The ten SRAMs stand in two rows of three 2048x64 macros on the north and south edges and four 256x32
 macros in the west strip. The lane and band builder logic fills the channel between the rows, and the
-output logic sits at its east end by the demapper pins. The picture is the database that signed off in run 028
-(`runs/017_release_12_antenna.rst`), drawn by `make layout_picture` with the standard cells coloured by
-unit and the power grid left out. Run 026's database is drawn in `runs/release_2744cc3_layout.png`, run 024's in
-`runs/release_8c81253_layout.png`,
-release 1.1's signed-off database in `runs/release_70bf2ff_layout.png` and release 1.0's in
-`runs/clean_66437bf_layout.png`.
+output logic sits at its east end by the demapper pins. The picture is release 1.2's signed-off
+database (run 029, `runs/018_release_run_4954629.rst`), drawn by `make layout_picture` with the standard
+cells coloured by unit and the power grid left out. Release 1.1's signed-off database is drawn in
+`runs/release_70bf2ff_layout.png` and release 1.0's in `runs/clean_66437bf_layout.png`.
 
 ## Targets and results
 
@@ -32,10 +30,15 @@ built from RTL on the kit as updated (the four banned cells don't-use, Metal1 to
 in placement RC and extraction alike). Release 1.1 is commit 70bf2ff (tag `v1.1`). Its column is
 `make signoff` from a fresh clone of that commit (`runs/012_release_run_70bf2ff.rst`): SIGNOFF PASS for
 `ceq` (28 passed), every own check passing, SIGNOFF PASS again under `--release` (29 passed) and `make
-views` built. Later commits change only records, `runs/signoff.csv`, this README and the picture. The
-record compares every sign-off figure of 1.1 with a fresh sign-off of 1.0 at 73df722.
+views` built. The record compares every sign-off figure of 1.1 with a fresh sign-off of 1.0 at 73df722.
 
-| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 028, design 2744cc3, fix and sign-off at 96100e9) | 1.2 status |
+Release 1.2 is commit 4954629 (tag `v1.2`), on the updated kit at the outline, pins and macro places of
+1.1. Its column is run 029, `make signoff` and `make release` from a fresh clone of that commit
+(`runs/018_release_run_4954629.rst`), whose verdicts the Status section gives. Later commits change only
+documents other than doc/plan.rst, run records, `runs/signoff.csv` and the picture, none of which the
+build or sign-off reads.
+
+| target | specification | 1.0 block, kit as signed off | 1.0 ECO, updated kit | 1.1 block, updated kit (run 016, 70bf2ff) | 1.1 status | 1.2 block, updated kit (run 029, 4954629) | 1.2 status |
 |---|---|---|---|---|---|---|---|
 | core clock | 90 MHz at slow, 1.08 V, 125 C, 0.3 ns setup uncertainty | setup +1.355 ns at slow (shift +17.586) | +1.180 ns (shift +17.622) | +0.637 ns at slow (shift +17.388) | met | +0.030 ns at slow (shift +17.048) | met |
 | AXI clock | 45 MHz, synchronous at half, 0.6 ns | included above | included above | included above | met | included above | met |
@@ -77,31 +80,12 @@ fail on e0c495c and pass on 191fc7a, and every earlier run still passes in both 
 runs (malformed_sync, malformed_dft and backpressure) follow the new rules: the DFT engine model now
 returns one body block for every head start, as the interface requires.
 
-Run 024 (`runs/016_release_12_defects.rst`) laid the block out from 191fc7a and ended in `SIGNOFF PASS
-ceq: 28 passed` after a second fix round on sign-off's own extraction (`make fix_again`, 8c81253), but
-its own clock report failed: four lane SRAMs led the registers by 1.06 to 1.30 ns at slow against the
-window of 0.5 to 1.0 ns. The fix stage now adds clock buffers beside an early SRAM's pin (f13f27f,
-mended in 4161c87 and ea3c890).
-
-Run 026 (`runs/017_release_12_antenna.rst`) is `make signoff FLOW_CORES=6 SIGNOFF_CORES=8` in one piece
-from a fresh clone of 2744cc3. Every own check passed, the clock report too (SRAM leads 0.624 to 0.916 ns
-at slow), but sign-off failed its antenna check, with 27 checks passing: one hold buffer 190 um from its
-driver kept a Metal2 ratio of 213.83 against 200 at its input, behind six diodes that the router had
-joined above Metal2. Setup was +0.030 ns at slow, hold +0.146 ns at fast, `aclk` 0.011 and -0.045 ns,
-and power 26.23 mW on the workload against 35.09 mW for 1.1. From 36ce93d the fix stage moves such a
-cell next to its driver, and 96100e9 mends a crash of `repair_antennas` that the first version caused
-(run 027).
-
-Run 028 ran the two fix rounds and sign-off of 96100e9 on run 026's design database, in a second clone,
-since the design stage reads nothing that changed after 2744cc3. The first round moved the far hold buffer
-next to its driver, and sign-off gave `SIGNOFF PASS ceq: 28 passed`: setup +0.030 ns at slow, hold
-+0.146 ns at fast, `aclk` 0.011 and -0.045 ns, and 26.23 mW on the workload. Every own check passed: the
-clock report (SRAM leads 0.624 to 0.916 ns at slow), scan, hold buffers at 3.54%, four-state reset,
-floorplan and banned cells. Release 1.2 is signed off on this database
-(`runs/release_96100e9_block_signoff.txt`).
-
-Still open for release 1.2: `make release` (`--release` and the views), which was not run, the tag
-`v1.2`, and one `make signoff FLOW_CORES=6` of 96100e9 in one piece, which was not run either.
+Signed off for release 1.2: `make signoff` from a fresh clone of 4954629 ended in `SIGNOFF PASS ceq: 28
+passed` with every own check passing: scan (8 chains, 5,972 flops, 4 lockup latches, flushed), the clock
+report (SRAM leads 0.624 to 0.916 ns at slow, `aclk` 0.063 ns behind `clk` at slow and 0.068 ns ahead
+at fast), hold buffers at 3.54% of the standard-cell area, four-state reset, floorplan (0 misses) and
+banned cells (none). `make release` then passed sign-off under `--release` (29 passed) and built the
+views (run 029, `runs/018_release_run_4954629.rst`).
 
 Release 1.1's RTL is frozen at commit 38f93a4, and its outline is fixed with it: die 3023.48 x 2420.18
 um, derived by `make outline` from 56% starting utilization at 1.25:1 on the first synthesis of that
@@ -143,13 +127,12 @@ Limits of what was run and known weaknesses:
 
 - The `rtl` check is not a full proof: release 1.0 rested 628 of its 25,453 compare points on random
   cycles (475 in the block's earlier runs), release 1.1 389 of 20,879 (run 016).
-- Three mutants of release 1.1 survive sign-off's mutants check (13, 92, 96), which passes at 96.7%;
-  the verification document describes each. In run 024's draw, 17 and 100 (the new pairing logic) and
-  92, 95 and 98 survive (29 of 30 and 16 of 20 caught). In run 026's draw, 98 was proved equivalent and
-  17, 92, 95 and 100 survive (29 of 30 and 17 of 20). Sign-off's bench takes at most twelve runs, so the
-  runs of `make bench_internal_bad` that refuse 17, 92, 95 and 100 stay outside its count. 98 is the
-  change of release 1.1's mutant 97, which the same target refuses.
-- The `rtl` check of release 1.2 rests 389 of 21,005 compare points on random cycles (run 026).
+- Four mutants of release 1.2's draw survive sign-off's mutants check (17, 92, 95 and 100; 29 of 30
+  and 17 of 20 caught in run 029), and three of release 1.1's (13, 92, 96). The verification document
+  describes each. Sign-off's bench takes at most twelve runs, so the directed runs and the checks inside
+  the block that refuse 17, 92, 95 and 100 (`make bench_defects`, `make bench_internal_bad`) stay
+  outside its count.
+- The `rtl` check of release 1.2 rests 389 of 21,005 compare points on random cycles (run 029).
 - Sign-off's bench, coverage and mutants checks use the twelve runs of `design.json`. The 25 directed
   runs of the repairs run in `make bench_defects` and, under the checks inside the block,
   `make bench_internal`, both CI steps.
@@ -214,10 +197,11 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 with numpy runs the mode
 | `make kit_update` | the updated kit's views under `build/kit`, which every flow step and sign-off read |
 | `make outline` | the die and core from the synthesized netlist at 56% and 1.25:1 |
 | `make unit_size`, `make unit_operators` | cells and area by unit, and by operator kind and register role |
-| `make signoff` | `make design`, then `signoff run --record` for `ceq` and the own checks |
+| `make signoff` | `make design`, a second fix round (`make fix_again`), then `signoff run --record` for `ceq` and the own checks |
 | `make release` | after `make signoff`: `ceq` under `--release`, then `make views` |
-| `make eco`, `make signoff_eco` | release 1.0 only: the kit-update ECO of its `lanes1_fix` into `lanes1_eco` |
-| `make views`, `make eco_views` | hand-off views under `build/views` |
+| `make eco`, `make signoff_eco` | release 1.0 only, run at 73df722 (tag `v1.0`): the kit-update ECO of its `lanes1_fix` into `lanes1_eco` |
+| `make views` | hand-off views of the signed-off block under `build/views/ceq` |
+| `make eco_views` | release 1.0 only, run at 73df722: the views of its ECO database under `build/views/ceq_eco` |
 | `make bench_lanes2`, `make bench_internal` | the two-lane bench and the checks inside the block |
 | `make bench_defects` | the directed runs of the header, pairing and sequence repairs in both lane builds |
 | `make fix_again` | a second fix round on the fixed database, timed with sign-off's extraction of it |
