@@ -154,16 +154,15 @@ Limits of what was run and known weaknesses:
   release 1.1 code keeps as separate branches; a comparison with release 1.0's band builder over
   472,997 words, outside the project, found no difference.
 
-The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 50b924b with an
-empty HOME: `ci: 27 passed, 0 failed in 1137 s`, beside a fix stage of run 026 on the same machine. Later
-commits change the fix stage and documents, which CI does not run. After the kit views, the checks run in
-three streams side by side:
+The landing checks (`make ci`) passed in a dry run of `.ci/run` from a fresh clone of commit 4954629 with an
+empty HOME, on an otherwise idle machine: `ci: 27 passed, 0 failed in 1042 s`. After the kit views, the
+checks run in three streams side by side:
 
 | stream | steps and their times in that run |
 |---|---|
-| flow | `ci_flow` (synthesis, floorplan, placement and the floorplan check) 673 s, `ci_early` 34 s, `scan_sim_placed` 44 s, `scan_sim_bad` 44 s, `reset_x` 11 s, `reset_x_bad` 10 s, `clock_power_bad` 8 s |
-| function | `ci_function` (sign-off's lock, design, bench, coverage and mutants checks) 173 s |
-| benches | `bench_lanes2` 114 s, `bench_defects` 102 s, `bench_internal` 122 s, `bench_internal_bad` 769 s (ten mutant builds), `bench_gates_bad` 2 s, `band_check` 6 s, `band_check_bad` 6 s, `recip_check` 5 s, `recip_check_bad` 5 s, and the bad inputs of the model, path excerpts, floorplan, outline, operator breakdown, kit update and power tables, each under 2 s |
+| flow | `ci_flow` (synthesis, floorplan, placement and the floorplan check, at 6 threads) 613 s, `ci_early` 27 s, `scan_sim_placed` 36 s, `scan_sim_bad` 39 s, `reset_x` 10 s, `reset_x_bad` 9 s, `clock_power_bad` 7 s |
+| function | `ci_function` (sign-off's lock, design, bench, coverage and mutants checks) 134 s |
+| benches | `bench_lanes2` 79 s, `bench_defects` 91 s, `bench_internal` 123 s, `bench_internal_bad` 716 s (ten mutant builds), `bench_gates_bad` 2 s, `band_check` 7 s, `band_check_bad` 7 s, `recip_check` 5 s, `recip_check_bad` 5 s, and the bad inputs of the model, path excerpts, floorplan, outline, operator breakdown, kit update and power tables, each under 2 s |
 
 ## Layout of the repository
 
